@@ -99,12 +99,18 @@ include flow/stages.mk
 ci:
 	bash .ci/run
 
-# The top's levels check reads the partition's run, so the partition goes
-# first. The project's own checks follow on the same databases.
+# The top's levels check reads the partition's run, so the partition is built
+# and signed off first. Every step runs whatever an earlier one gave, and the
+# target fails if any of them did.
+SIGNOFF_FLAGS ?= --record
+
 signoff:
-	signoff run signoff/rpl_link.toml
-	signoff run signoff/lewes_rpl.toml
-	$(MAKE) checks
+	$(MAKE) handoff-rpl_link
+	status=0; \
+	signoff run signoff/rpl_link.toml $(SIGNOFF_FLAGS) || status=1; \
+	{ $(MAKE) gds-lewes_rpl final-lewes_rpl && signoff run signoff/lewes_rpl.toml $(SIGNOFF_FLAGS); } || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 include checks/checks.mk
 

@@ -46,19 +46,31 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The top launches the inputs wired straight through it from its own mean
+# register, which reaches the partition pins 58 ps early against this
+# reference at both corners. The fabric data, sideband and scan inputs hold
+# that, less the top port buffer's early delay at FF (-60 ps). fab_valid and
+# adp_tx_ready keep 0, since their paths have no setup to pay for the
+# padding here, and the top pads them instead (Lewes-RPL Constraints,
+# section 3.2).
+
 # Fabric port
 set fabric_inputs  [get_ports {fab_valid fab_flit[*] fab_protocol[*] fab_vc[*]}]
+set fabric_data    [get_ports {fab_flit[*] fab_protocol[*] fab_vc[*]}]
 set fabric_outputs [get_ports {fab_ready}]
 set_input_delay  {*}$outside -max 500 $fabric_inputs
-set_input_delay  {*}$outside -min 0   $fabric_inputs
+set_input_delay  {*}$outside -min 0   [get_ports fab_valid]
+set_input_delay  {*}$outside -min -60 $fabric_data
 set_output_delay {*}$outside -max 500 $fabric_outputs
 set_output_delay {*}$outside -min 0   $fabric_outputs
 
 # Adapter port
 set adapter_inputs  [get_ports {adp_tx_ready adp_sb_valid adp_sb_data[*]}]
+set sideband_inputs [get_ports {adp_sb_valid adp_sb_data[*]}]
 set adapter_outputs [get_ports {adp_tx_valid adp_tx_flit[*] adp_tx_seq[*] adp_tx_replay adp_sb_ready}]
 set_input_delay  {*}$outside -max 434 $adapter_inputs
-set_input_delay  {*}$outside -min 0   $adapter_inputs
+set_input_delay  {*}$outside -min 0   [get_ports adp_tx_ready]
+set_input_delay  {*}$outside -min -60 $sideband_inputs
 set_output_delay {*}$outside -max 434 $adapter_outputs
 set_output_delay {*}$outside -min 0   $adapter_outputs
 
@@ -80,7 +92,7 @@ set_output_delay {*}$outside -min 0   $block_outputs
 
 # Test port
 set_input_delay  {*}$outside -max 409 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min -60 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 409 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
@@ -89,10 +101,14 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 # --------------------------------------------------------------------------
 
 # core_rst_n is asynchronous and reaches only the first stage of reset_sync.
-# Its input delay only clocks the port.
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
+# Its input delay only clocks the port, and counts from the clock's edge
+# rather than the mean register, so that the bound below holds the data path
+# from the pin alone.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 
-# core_rst_n is bounded to one period in place of the clocked check
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is bounded in place of the clocked check. The partition's share
+# of the period runs from its pin to the first synchronizer stage, and the
+# top holds the rest from its port to this pin.
+set_max_delay 300 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold relation exists for an asynchronous input
 set_false_path -hold -from [get_ports core_rst_n]

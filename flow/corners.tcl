@@ -19,12 +19,6 @@ proc read_corner_libraries {corners} {
   }
 }
 
-# The tree is routed on M4 and M5, so its wires are estimated with their R and
-# C, not with the platform's clock default of 51 ohm/um.
-proc set_clock_wire_parasitics {} {
-  set_wire_rc -clock -layers {M4 M5}
-}
-
 # A checkpoint with the libraries of both corners. Once the tree is built,
 # the SDC takes the port budgets from its mean arrival. Extracted parasitics
 # are read ahead of the SDC, as sign-off reads them; nets that a repair
@@ -39,7 +33,6 @@ proc load_corner_checkpoint {name tree_built {spef ""}} {
   read_corner_libraries {ss ff}
   set_dont_use $::tech(dont_use)
   set_wire_parasitics
-  set_clock_wire_parasitics
   set_routing_layers -signal $::signal_min-$::signal_max \
     -clock $::tech(clock_min_$level)-$::tech(clock_max_$level)
   if {$spef ne ""} {
@@ -71,11 +64,12 @@ proc corner_tns {corner} {
   return [ps [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
 }
 
-# Latest arrival at every register clock pin in ps, flops and macros apart
-proc clock_arrivals {} {
+# Latest arrival at every register clock pin of a clock in ps, flops and
+# macros apart
+proc clock_arrivals {clock} {
   set flops {}
   set macros {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock_pins -clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
       continue
@@ -90,12 +84,13 @@ proc clock_arrivals {} {
   return [list $flops $macros]
 }
 
-# Insertion delay and skew over the flops' clock pins, at the slowest corner
-# loaded; the SRAM clock pins are listed against the flops' mean
-proc report_clock_tree {} {
-  lassign [clock_arrivals] flops macros
+# Insertion delay and skew over the flops' clock pins of one clock, at the
+# slowest corner loaded; the SRAM and partition clock pins are listed against
+# the flops' mean
+proc report_clock_tree {{clock core_clk}} {
+  lassign [clock_arrivals $clock] flops macros
   if {[llength $flops] == 0} {
-    utl::error FLW 122 "no register clock pin has an arrival; is the clock propagated?"
+    utl::error FLW 122 "no register clock pin of $clock has an arrival; is the clock propagated?"
   }
   set flops [lsort -real $flops]
   set sum 0.0
@@ -103,7 +98,7 @@ proc report_clock_tree {} {
     set sum [expr {$sum + $arrival}]
   }
   set mean [expr {$sum / [llength $flops]}]
-  puts [format "clock insertion  flops %d  min %.1f  mean %.1f  max %.1f  skew %.1f ps" \
+  puts [format "clock insertion  %s flops %d  min %.1f  mean %.1f  max %.1f  skew %.1f ps" $clock \
     [llength $flops] [lindex $flops 0] $mean [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
   foreach {pin arrival} $macros {
     puts [format "clock insertion  %-45s %.1f ps (%+.1f against the mean)" $pin $arrival [expr {$arrival - $mean}]]
@@ -114,7 +109,13 @@ proc report_clock_tree {} {
 # One line a stage: setup at SS, hold at SS and FF, insertion and skew
 proc report_corner_summary {stage} {
   global report_dir
-  lassign [report_clock_tree] first mean last
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name ne "core_clk"} {
+      report_clock_tree $name
+    }
+  }
+  lassign [report_clock_tree core_clk] first mean last
   set line [format "%-10s setup_wns %7s ps  setup_tns %9s ps  hold_wns_ss %7s ps  hold_wns_ff %7s ps  insertion %.1f ps  skew %.1f ps" \
     $stage [corner_slack ss max] [corner_tns ss] [corner_slack ss min] [corner_slack ff min] $mean [expr {$last - $first}]]
   puts $line

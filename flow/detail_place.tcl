@@ -10,11 +10,7 @@ load_checkpoint 4_gplace
 # Port buffers
 # --------------------------------------------------------------------------
 
-# Every port that switches gets its own buffer. buffer_ports passes over
-# inputs held by case analysis (scan_mode, scan_en), so those are buffered
-# one by one. At the top, ports that only reach a partition pin keep no
-# buffer, because the partition buffers its own ports and the fabric ports
-# have no rows beside them.
+# Every port that switches gets its own buffer, placed at the port
 proc buffer_port_net {net name} {
   set core [[block] getCoreArea]
   set box [[lindex [$net getBTerms] 0] getBBox]
@@ -24,53 +20,40 @@ proc buffer_port_net {net name} {
     -location [list [um $x] [um $y]]
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
 if {$level eq "rpl_link"} {
   buffer_ports -inputs -outputs -buffer_cell $::tech(port_driver)
-  foreach name {scan_mode scan_en} {
+
+  # The scan ports and the chain ends, held constant by case analysis in
+  # func, get theirs one by one
+  foreach name [concat {scan_mode scan_en} [ports_of scan_out*]] {
     set net [[[block] findBTerm $name] getNet]
-    set loads [$net getITerms]
-    set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] != 1 || ![string match BUF* [$first getName]]} {
-      buffer_port_net $net port_$name
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      buffer_port_net $net "port_[string map {[ _ ] {}} $name]"
     }
   }
 } else {
-  set count 0
-  foreach bterm [[block] getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {[$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
-      continue
-    }
-    set cells 0
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        incr cells
-      }
-    }
-    if {$cells > 0} {
-      buffer_port_net $net "port_[string map {[ _ ] {}} $name]"
-      incr count
-    }
-  }
-  utl::info FLW 90 "$count ports buffered"
+  source flow/port_buffers_lewes_rpl.tcl
 }
 
 # --------------------------------------------------------------------------
 # Electrical and setup repair
 # --------------------------------------------------------------------------
 
-set setup_margin [env_or PLACE_SETUP_MARGIN 0]
+# Placement estimates run short of extracted slew, so the limits carry a
+# margin until routing. The setup margin is the one that the clock tree
+# consumes (Lewes-RPL Constraints, section 5).
+set setup_margin [env_or PLACE_SETUP_MARGIN 55]
+set slew_margin  [env_or SLEW_MARGIN 20]
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # --------------------------------------------------------------------------

@@ -200,15 +200,20 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that kept their type stay locked through legalization, so that only
-# new and resized cells move.
-set added 0
+# new and resized cells move. A new cell abutting a routed one can leave one
+# of that cell's pins with no access point (DRT-1231 in the router, on a net
+# that the ECO never touched), so new cells keep a site clear on each side.
+set added {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name]} {
-    incr added
+    lappend added $inst
   } elseif {[dict get $placed $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
+}
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst [[block] getInsts] {
@@ -256,7 +261,7 @@ foreach name [concat $marker_nets $access_nets] {
     incr rerouted
   }
 }
-utl::info FLW 132 "$added cells added, $rerouted nets to route again, [llength $marker_nets] for router markers and [llength $access_nets] for pin access"
+utl::info FLW 132 "[llength $added] cells added, $rerouted nets to route again, [llength $marker_nets] for router markers and [llength $access_nets] for pin access"
 
 global_route -end_incremental -congestion_report_file $report_dir/9_eco.congestion.rpt
 

@@ -14,8 +14,11 @@ set_dont_use $::tech(dont_use)
 # Outline
 # --------------------------------------------------------------------------
 
-set utilization 0.54
-set aspect      1.2
+# The outline is fixed at RTL freeze: 54% of the frozen netlist's cell area at
+# 1.2:1, in whole sites and row pairs, so that the top's floorplan does not
+# move with each new partition netlist
+set core_width  144.828
+set core_height 120.960
 set margin      1.08
 
 set site ""
@@ -24,8 +27,8 @@ foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
   }
 }
-set site_width   [um [$site getWidth]]
-set row_height   [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 
 set design_area 0.0
 foreach inst [[block] getInsts] {
@@ -33,12 +36,8 @@ foreach inst [[block] getInsts] {
   set design_area [expr {$design_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Height in whole row pairs, so that the M1 and M2 rails end on one supply
-set core_area   [expr {$design_area / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

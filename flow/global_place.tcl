@@ -41,8 +41,9 @@ if {$level eq "rpl_link"} {
   set k 0
   foreach chain [order_chains $own_flops 8 $column_width] {
     set chain [keep_synchronizers_inside $chain $stages]
-    stitch_chain $k $chain $and_cell
+    set latch [stitch_chain_with_lockup $k $chain $and_cell $::tech(lockup_cell) [port_net core_clk]]
     set rows [concat $rows [flop_rows $k $chain 0]]
+    lappend rows [list $k [llength $chain] lockup [$latch getName] $::tech(lockup_cell) 0 0]
     incr k
   }
   write_chain_file $chain_file $rows

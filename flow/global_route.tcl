@@ -38,13 +38,14 @@ tee -file $report_dir/7_groute.before_repair.rpt {report_corner_summary 7_groute
 # The nets that repair touches are rerouted incrementally. Legalizing and
 # rerouting the repaired cells can cost a port path a few picoseconds again,
 # so a second round follows when the first leaves a miss.
-set setup_margin [env_or GROUTE_SETUP_MARGIN 10]
+set setup_margin [env_or GROUTE_SETUP_MARGIN 30]
 set hold_margin  [env_or HOLD_MARGIN 10]
+set slew_margin  [env_or SLEW_MARGIN 20]
 
-proc repair_on_routes {round setup_margin hold_margin} {
+proc repair_on_routes {round setup_margin hold_margin slew_margin} {
   global report_dir
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -53,9 +54,9 @@ proc repair_on_routes {round setup_margin hold_margin} {
   estimate_parasitics -global_routing
 }
 
-repair_on_routes 1 $setup_margin $hold_margin
+repair_on_routes 1 $setup_margin $hold_margin $slew_margin
 if {[corner_slack ss max] < 0 || [corner_slack ss min] < 0 || [corner_slack ff min] < 0} {
-  repair_on_routes 2 $setup_margin $hold_margin
+  repair_on_routes 2 $setup_margin $hold_margin $slew_margin
 }
 
 # --------------------------------------------------------------------------

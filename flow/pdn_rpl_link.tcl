@@ -25,7 +25,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+# M5 at half the M6 pitch doubles the vias down to the rails, which keeps
+# the drop within its 1% share once the inputs carry hold buffers
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -200,6 +200,26 @@ proc end_chain {k last_net and_cell x y} {
   connect_pin $gate Y $out_net
 }
 
+# A partition chain ends on a lockup latch, transparent while the
+# partition's clock is low, so that the next partition's first flop
+# captures half a cycle after this chain's last flop launched, whatever the
+# skew between the two trees.
+proc stitch_chain_with_lockup {k chain and_cell lockup_cell clock_net} {
+  set previous [port_net "scan_in\[$k\]"]
+  foreach flop $chain {
+    connect_pin $flop SI $previous
+    set previous [output_net $flop QN]
+  }
+  lassign [inst_center [lindex $chain end]] x y
+  set latch [add_cell $lockup_cell "scan_lockup_$k" $x $y]
+  connect_pin $latch D $previous
+  connect_pin $latch CLK $clock_net
+  set through [odb::dbNet_create [block] "scan_lockup_${k}_q"]
+  connect_pin $latch Q $through
+  end_chain $k $through $and_cell $x $y
+  return $latch
+}
+
 proc write_chain_file {path rows} {
   set stream [open $path w]
   puts $stream "chain,position,kind,instance,cell,length,inverting"

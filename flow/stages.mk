@@ -15,7 +15,7 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 # save_image needs a Qt platform even without a display
 STAGE_ENV = QT_QPA_PLATFORM=offscreen NUM_THREADS=$(NUM_THREADS) TECH_TCL=$(TECH_DIR)/tech.tcl BUILD_ROOT=$(BUILD)
 
-FLOW_COMMON = flow/common.tcl $(TECH_DIR)/tech.tcl
+FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl $(TECH_DIR)/tech.tcl
 
 # Partition views that the top reads, copied from the routed partition's
 # hand-off
@@ -79,16 +79,17 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_pdn.odb flow/scan_replace.tcl $(FLOW_COMMON)
 	$(call stage,flow/scan_replace.tcl,3_scan)
 
 $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_scan.odb constraints/%_func.sdc flow/global_place.tcl \
-                         flow/scan_stitch.tcl flow/scan_thread_top.tcl $(FLOW_COMMON)
+                         flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call stage,flow/global_place.tcl,4_gplace)
 
 $(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call stage,flow/detail_place.tcl,5_dplace)
 
-# The top is floorplanned around the partition's abstract and threads its
-# scan chains
+# The top is floorplanned around the partition's abstract, threads its scan
+# chains and buffers its ports with scripts of its own
 $(BUILD)/lewes_rpl/1_floorplan.odb: $(ABSTRACT_VIEWS)
-$(BUILD)/lewes_rpl/4_gplace.odb: $(BUILD)/rpl_link/scan_chains.csv
+$(BUILD)/lewes_rpl/4_gplace.odb: $(BUILD)/rpl_link/scan_chains.csv flow/scan_thread_top.tcl
+$(BUILD)/lewes_rpl/5_dplace.odb: flow/port_buffers_lewes_rpl.tcl
 $(BUILD)/rpl_link/scan_chains.csv: $(BUILD)/rpl_link/4_gplace.odb
 
 # --------------------------------------------------------------------------

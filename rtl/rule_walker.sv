@@ -75,7 +75,8 @@ module rule_walker (
   logic             dec_cancel;
   logic [1:0]       dec_link;
   logic [6:0]       dec_context;
-  logic [63:0]      dec_word;
+  logic [63:21]     dec_word_high;
+  logic [19:0]      dec_word_low;
   logic             dec_advance;
   logic             dec_mode;
   logic [7:0]       dec_timeout;
@@ -185,7 +186,9 @@ module rule_walker (
   assign context_ce   = rst_n && (start || writeback || context_grant);
   assign context_we   = writeback || (context_grant && table_write);
   assign context_addr = writeback ? dec_context : (context_grant ? table_index[6:0] : pend_context[pick]);
-  assign context_wd   = writeback ? dec_word : table_wdata;
+  // The last-valid flag of a written-back word is always set, so it goes to
+  // the table as a constant instead of a register
+  assign context_wd   = writeback ? {dec_word_high, new_word[20], dec_word_low} : table_wdata;
 
   sram_128x64 u_context_table (
     .clk          (clk),
@@ -276,13 +279,14 @@ module rule_walker (
   );
 
   always_ff @(posedge dec_clk) begin
-    dec_link    <= s2_link;
-    dec_context <= s2_context;
-    dec_word    <= new_word;
-    dec_advance <= advance;
-    dec_mode    <= rule_rdata[0];
-    dec_timeout <= rule_rdata[15:8];
-    dec_window  <= rule_rdata[24:16];
+    dec_link      <= s2_link;
+    dec_context   <= s2_context;
+    dec_word_high <= new_word[63:21];
+    dec_word_low  <= new_word[19:0];
+    dec_advance   <= advance;
+    dec_mode      <= rule_rdata[0];
+    dec_timeout   <= rule_rdata[15:8];
+    dec_window    <= rule_rdata[24:16];
   end
 
   // ------------------------------------------------------------------------

@@ -4,7 +4,12 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 30000
+
+# cells is a ceiling on the top's own synthesized cells, about twice the
+# planned size, because synthesis settings alone move the count by half. The
+# planned size follows the first synthesis (4,798 cells), which came in below
+# the requirements' estimate of about 15,000.
+cells = 10000
 
 [limits]
 ir_drop_pct = 2.0
@@ -101,3 +106,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_link_gbps"
 min    = 281.0
+
+# Outline at RTL freeze: 4:1 with the four partitions in a row gives
+# 106,296 um2, and the goal leaves 0.5% for row snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 106800.0

@@ -4,6 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
+
+# cells is a ceiling on synthesized cells, about twice the planned size
+# (about 24,000), because synthesis settings alone move the count by half
 cells = 48000
 
 [limits]
@@ -32,3 +35,13 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# --------------------------------------------------------------------------
+# Goals
+# --------------------------------------------------------------------------
+
+# Outline at RTL freeze: 54% starting utilization at 1.2:1 on the frozen
+# netlist gives 18,097 um2, and the goal leaves 0.5% for row snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 18200.0

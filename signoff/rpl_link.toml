@@ -120,6 +120,11 @@ reason = "scan flops are swapped in and stitched into eight chains after placeme
 # Structure
 # --------------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch at the tail of each scan chain, added with the chains after placement, so that the next partition captures half a cycle after this one launches"
+
 # Bits 29 to 12 of the sideband word are reserved and ignored
 [[allow]]
 what   = "unread_input"
