@@ -14,7 +14,8 @@ requirements and the plan. Each row gives a case that failed on the plan as it
 stood, its severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review, rows C1 to C5 from a second
 reading of the corrected plan, and rows M1 onwards from the model checks
-described in the Lewes-RPL Model Checking document.
+described in the Lewes-RPL Model Checking document. Rows beginning with K come
+from the review of the top floorplan's port strips.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,15 @@ described in the Lewes-RPL Model Checking document.
        port's rate, one access in at least six ``reg_clk`` cycles, so an event
        meets at most one access.
      - walker model; testbench run ``storm``
+   * - K4
+     - A north strip under 2.16 um holds no row, because rows are cut 2.16 um
+       from each partition. The fabric port buffers then find no site near
+       their pins, and the legalizer takes them over a partition into the
+       south strip.
+     - medium
+     - The north strip is the 2.16 um cut and two rows, rounded up to the
+       2.16 um step on which the row and M4 and M5 track grids meet: 4.32 um
+       with eight rows. The south strip gives up the same height.
+     - floorplan check in CI (rows of the north strip over every partition);
+       placed top (every fabric port buffer in the north strip at
+       ``5_dplace``)

@@ -268,21 +268,52 @@ count. The floorplan leaves room for them in front of the macro pins.
 
 The top is a 4:1 rectangle. For a partition of width W and height H, a table
 column of width C and a margin m, the top is ``W_top = 4W + 24 + C + 2m`` wide and
-``W_top / 4`` high, and the strip along the south edge is ``W_top/4 - H - 2m``
-high. With W = 153 um, H = 128 um, C = 29 um and m = 5 um the top is about 675 by
-169 um, with a 31 um strip.
+``W_top / 4`` high, rounded to whole rows. The core is split into a strip along
+the north edge of height S_n, the partitions' row of height H, and a strip along
+the south edge of height ``W_top/4 - 2m - H - S_n``.
 
-The partitions stand in a row along the north edge, so that the fabric pins above
-each partition fall straight onto it. ``u_link0`` and ``u_link1``, and ``u_link2``
-and ``u_link3``, are separated by plain channels of 12 um. Between ``u_link1`` and
-``u_link2`` stands a column of the top's own logic, about 29 um wide. It holds the
-rule and context SRAMs unrotated, with their pins (all on one side edge, on M4)
-facing the walker's table-side logic, which fills the rest of the column, so no
-part of it is a plain channel. The column puts both tables at the centre, equally
-far from every link. The strip along the south edge holds the rest of the top's
+The partitions stand in a row under the north strip, so that the fabric pins on
+the north edge fall straight onto them. ``u_link0`` and ``u_link1``, and
+``u_link2`` and ``u_link3``, are separated by plain channels no wider than 12 um.
+Between ``u_link1`` and ``u_link2`` stands a column of the top's own logic. It
+holds the rule and context SRAMs unrotated, with their pins (all on one side
+edge, on M4) facing the walker's table-side logic, which fills the rest of the
+column, so no part of it is a plain channel. The column puts both tables at the
+centre, equally far from every link. The south strip holds the rest of the top's
 logic, with the walker's link side at its centre and the register port and
 register block at its west end. Top signals use M1 to M7. M8 and M9 carry power
 only, and the partitions are joined from M7.
+
+Every port of the top that switches has a buffer of its own at its pin. The
+partition's buffers behind its own pins do not count for the top. The fabric
+ports' buffers stand in the north strip, the adapter and sideband ports' buffers
+in the south strip, and the register and test ports' buffers at the west end of
+the south strip. Only ``core_clk`` and ``reg_clk`` are left without one.
+
+A partition's origin must lie on the row grid (0.27 um) and on the M4 and M5
+track grid (0.048 um), so that its side pins meet the top's tracks. The two
+grids meet every 2.16 um. Rows are cut 2.16 um from each partition, so a north
+strip under 2.16 um holds no row. The north strip is therefore the cut plus two
+rows (2.70 um), rounded up to the next 2.16 um step, which gives 4.32 um and
+eight rows. The south strip gives up the same height, so the outline keeps its
+size. Each partition has 263 fabric pins at least 0.432 um apart, and a port
+buffer (``BUFx4``) is 0.378 um wide, so the buffers fit in the strip's outer two
+rows within half a micrometre of their pins.
+
+The floorplan built from the partition's outline is given below.
+
+=============================================== =====================
+Item                                            Value
+=============================================== =====================
+Partition outline, W x H                        146.988 x 123.120 um
+Table column, C                                 29.052 um
+Margin, m                                       5.4 um
+Die                                             651.804 x 163.080 um
+Die area                                        106,296 um2
+North strip, S_n                                4.32 um, 8 rows
+South strip                                     24.84 um
+Plain channels                                  11.940 and 11.988 um
+=============================================== =====================
 
 7. Power
 ========
@@ -315,8 +346,8 @@ M9    vertical   1.600     10.8     bumps
 
 M7 crosses each partition's M6 supply straps every 5.4 um along their length.
 The rows are cut 2.16 um from each partition and table SRAM, and the grid's
-halo around them is 1.08 um on each side along which a rail runs (south of a
-partition, south and north of a table SRAM), so that the rails on the cut keep
+halo around them is 1.08 um on each side along which a rail runs (south and
+north of every partition and table SRAM), so that the rails on the cut keep
 their vias to M5.
 
 8. Technology and flow

@@ -36,6 +36,8 @@ TARGETS = {
         "row_utilization":   (0.0, 60.0),       # percent, the top's own cells over its rows
         "keep_out_um":       2.0,
         "channel_max_um":    12.0,
+        "north_rows":        2,                 # whole rows between the keep-out and the core edge
+        "south_strip_um":    20.0,
         "column_um":         (25.0, 33.0),
         "chains":            12,
         "partition_chains":  8,
@@ -398,7 +400,7 @@ def check_macros(level, block, dbu, target, failures):
         boxes = [Box(link.getBBox(), dbu) for link in links]
         for n, (link, box) in enumerate(zip(links, boxes)):
             failures.check(link.getOrient() == "R0", f"macros: u_link{n} is {link.getOrient()}, not R0")
-            failures.check(abs(box.y1 - core.y1) < 0.1, f"macros: u_link{n} is not against the north edge")
+            failures.check(abs(box.y0 - boxes[0].y0) < EPSILON, f"macros: u_link{n} is not in line with u_link0")
         failures.check(all(boxes[n].x1 <= boxes[n + 1].x0 for n in range(3)), "macros: partitions not west to east")
         channels = [boxes[1].x0 - boxes[0].x1, boxes[3].x0 - boxes[2].x1]
         column = boxes[2].x0 - boxes[1].x1
@@ -433,6 +435,59 @@ def check_macros(level, block, dbu, target, failures):
         failures.check(facing, f"macros: {inst.getName()} has its pins facing away from x {toward:.1f}")
     print(f"macros: {len(srams)} SRAMs, orientations " +
           ", ".join(sorted({inst.getOrient() for inst in srams})))
+
+
+def check_strips(block, dbu, target, failures, legal):
+    core = Box(block.getCoreArea(), dbu)
+    keep_out = target["keep_out_um"]
+    links = [block.findInst(f"u_link{n}") for n in range(4)]
+    if not failures.check(all(links), "strips: a partition is missing"):
+        return
+    rows = [Box(row.getBBox(), dbu) for row in block.getRows()]
+    if not failures.check(rows, "strips: the design has no rows"):
+        return
+    row_height = min(row.y1 - row.y0 for row in rows)
+
+    # North strip: whole rows across each partition, clear of its keep-out
+    north = []
+    for n, link in enumerate(links):
+        box = Box(link.getBBox(), dbu)
+        steps = (box.y0 - core.y0) / row_height
+        failures.check(abs(steps - round(steps)) < 1e-3,
+                       f"strips: u_link{n} at y {box.y0:.3f} is off the row grid")
+        above = {round(row.y0, 3) for row in rows
+                 if row.y0 >= box.y1 + keep_out - EPSILON and row.y1 <= core.y1 + EPSILON
+                 and row.x0 <= box.x0 + EPSILON and row.x1 >= box.x1 - EPSILON}
+        failures.check(len(above) >= target["north_rows"],
+                       f"strips: the north strip over u_link{n} holds {len(above)} of the {target['north_rows']} rows needed")
+        north.append((core.y1 - box.y1, len(above)))
+    south = min(Box(link.getBBox(), dbu).y0 for link in links) - core.y0
+    failures.check(south >= target["south_strip_um"] - EPSILON,
+                   f"strips: the south strip is {south:.3f} um, lower than {target['south_strip_um']} um")
+    print(f"strips: north {north[0][0]:.3f} um with {min(count for _, count in north)} rows over every partition, "
+          f"south {south:.3f} um")
+
+    # Port buffers on their port's side, once placed
+    if not legal:
+        print("strips: port buffers come at detailed placement, not checked on this stage")
+        return
+    link_y0 = min(Box(link.getBBox(), dbu).y0 for link in links)
+    link_y1 = max(Box(link.getBBox(), dbu).y1 for link in links)
+    sides = {"north": 0, "south": 0}
+    for bterm in block.getBTerms():
+        match = re.match(r"^(fab|adp)[0-3]_", bterm.getName())
+        if not match:
+            continue
+        side = "north" if match.group(1) == "fab" else "south"
+        for iterm in bterm.getNet().getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            box = Box(inst.getBBox(), dbu)
+            inside = box.y0 >= link_y1 + keep_out - EPSILON if side == "north" else box.y1 <= link_y0 - keep_out + EPSILON
+            if failures.check(inside, f"strips: {inst.getName()} at {bterm.getName()} is outside the {side} strip"):
+                sides[side] += 1
+    print(f"strips: {sides['north']} cells at fabric ports in the north strip, {sides['south']} at adapter ports in the south")
 
 
 def check_scan(level, block, chains, target, failures):
@@ -566,6 +621,8 @@ def main():
     check_keep_outs(block, dbu, target, failures, legal=arguments.stage != "4_gplace")
     check_pins(level, block, die, dbu, tech, failures)
     check_macros(level, block, dbu, target, failures)
+    if level == "lewes_rpl":
+        check_strips(block, dbu, target, failures, legal=arguments.stage != "4_gplace")
     check_scan(level, block, chains, target, failures)
     check_layers(level, block, tech, target, failures, root)
 

@@ -69,12 +69,31 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set strip_height [expr {$core_y1 - $core_y0 - $link_height}]
 
-utl::info FLW 72 [format "top %.3f x %.3f um, partition %.3f x %.3f um, column %.3f um, strip %.3f um" \
-  $die_width $die_height $link_width $link_height $column_width $strip_height]
-if {$strip_height < 20.0} {
-  utl::error FLW 73 "the strip under the partitions is only $strip_height um high"
+# --------------------------------------------------------------------------
+# Strips
+# --------------------------------------------------------------------------
+
+# The fabric port buffers need rows between the partitions and the north
+# core edge. A partition's origin must lie on the row grid and on the M4 and
+# M5 track grid, which meet every 2.16 um, and the rows' cut takes the first
+# 2.16 um above it. The north strip is the cut and two rows, rounded up to
+# that step, and the south strip gives up the same height.
+set track_step  0.048
+set common_step 2.16
+set north_strip [expr {ceil(($halo + 2 * $row_height) / $common_step - 1e-6) * $common_step}]
+set north_rows  [expr {int(($north_strip - $halo) / $row_height + 1e-6)}]
+set south_strip [expr {$core_y1 - $core_y0 - $link_height - $north_strip}]
+
+utl::info FLW 72 [format "top %.3f x %.3f um, partition %.3f x %.3f um, column %.3f um" \
+  $die_width $die_height $link_width $link_height $column_width]
+utl::info FLW 69 [format "strips %.3f um south and %.3f um north, %d rows north of the cut" \
+  $south_strip $north_strip $north_rows]
+if {$north_rows < 2} {
+  utl::error FLW 78 "the north strip holds $north_rows rows above the partitions' cut, not 2"
+}
+if {$south_strip < 20.0} {
+  utl::error FLW 73 "the strip under the partitions is only $south_strip um high"
 }
 
 # --------------------------------------------------------------------------
@@ -84,13 +103,16 @@ if {$strip_height < 20.0} {
 # Partitions go on the M4 and M5 track grids, so their pins line up with
 # the top's tracks, and each gap is rounded down to keep the channels
 # within 12 um.
-set track_step 0.048
 proc on_tracks {value} {
   global track_step
   return [expr {floor($value / $track_step + 1e-6) * $track_step}]
 }
 
-set link_y [on_tracks [expr {$core_y1 - $link_height}]]
+set link_y [on_tracks [expr {$core_y1 - $north_strip - $link_height}]]
+set link_rows [expr {($link_y - $core_y0) / $row_height}]
+if {abs($link_rows - round($link_rows)) > 1e-6} {
+  utl::error FLW 79 [format "the partitions at y %.3f um are off the row grid" $link_y]
+}
 set link_x [list \
   [on_tracks [expr {$core_x0 + $track_step}]] \
   [on_tracks [expr {$core_x0 + $link_width + $channel}]] \

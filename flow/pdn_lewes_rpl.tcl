@@ -49,11 +49,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # A partition's supply pins are its M6 straps; the top's M7 straps cross
 # them and drop vias at every crossing.
-# The south halo is 1.08 um, half the rows' cut. The strip's top rail lies
-# exactly on that cut, so a 2.16 um halo stops the M5 straps short of it and
-# leaves it fed only from the channels.
+# The south and north halos are 1.08 um, half the rows' cut. Each strip's
+# rail nearest the partition lies exactly on that cut, so a 2.16 um halo
+# stops the M5 straps short of it and leaves it fed only from the channels.
 define_pdn_grid -name partition -macro -cells rpl_link -voltage_domains CORE \
-  -halo {2.16 1.08 2.16 2.16}
+  -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # The table SRAMs' supplies run east-west on M4, crossed by the M5 straps.
