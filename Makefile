@@ -91,6 +91,7 @@ synth-timing-rpl_link synth-timing-lewes_rpl: synth-timing-%: $(BUILD)/%/synth.v
 # --------------------------------------------------------------------------
 
 include flow/stages.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # CI and sign-off

@@ -19,10 +19,10 @@ SPEF_lewes_rpl ?= $(BUILD)/lewes_rpl/final.spef
 HANDOFF_LINK   ?= $(BUILD)/rpl_link/handoff
 
 .PHONY: checks check-scan-rpl_link check-scan-lewes_rpl check-xprop-rpl_link check-xprop-lewes_rpl \
-        check-slvt check-ir check-flat-timing check-rc-fit rc-fit check-tests
+        check-slvt check-ir check-flat-timing check-rc-fit rc-fit check-stage-margins check-views check-tests
 
 checks: check-scan-rpl_link check-scan-lewes_rpl check-xprop-rpl_link check-xprop-lewes_rpl \
-        check-slvt check-ir check-flat-timing
+        check-slvt check-ir check-flat-timing check-stage-margins check-views
 
 # --------------------------------------------------------------------------
 # Scan shift
@@ -83,6 +83,25 @@ check-rc-fit:
 	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS) --out $(CHECKS)/rc_check
 
 # --------------------------------------------------------------------------
+# Stage setup margins
+# --------------------------------------------------------------------------
+
+# Margins default to the stage scripts' own. A run made with others names
+# them, for example MARGINS="--margin PLACE_SETUP_MARGIN=0".
+MARGINS ?=
+
+check-stage-margins:
+	$(PYTHON) checks/stage_margins.py --reports rpl_link=$(BUILD)/rpl_link/reports \
+	  --reports lewes_rpl=$(BUILD)/lewes_rpl/reports $(MARGINS)
+
+# --------------------------------------------------------------------------
+# Hand-off views read back
+# --------------------------------------------------------------------------
+
+check-views:
+	$(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --out $(CHECKS)/views
+
+# --------------------------------------------------------------------------
 # Each check seen to fail
 # --------------------------------------------------------------------------
 
@@ -90,6 +109,11 @@ check-rc-fit:
 # input. The broken inputs are made from the current build.
 BROKEN   = $(CHECKS)/broken
 IR_CASES = tests/cases/ir_share
+
+# The margin cases name their margins, so that they do not follow the flow's
+MARGIN_CASES = tests/cases/stage_margins
+CASE_MARGINS = --margin PLACE_SETUP_MARGIN=55 --margin CTS_SETUP_MARGIN=40 --margin GROUTE_SETUP_MARGIN=30 \
+               --margin ECO_SETUP_MARGIN=0
 
 check-tests:
 	@mkdir -p $(BROKEN)
@@ -132,4 +156,20 @@ check-tests:
 	grep -q "^FAIL: cannot run: partition SPEF of ss .*missing.spef is missing" $(BROKEN)/flat_missing.log
 	! $(PYTHON) flow/fit_rc.py check $(RC_INPUTS) --scale 0.7 --out $(BROKEN)/rc_scaled > $(BROKEN)/rc_scaled.log
 	grep -q "^FAIL: checked global_routing: total net capacitance is 0\.[0-9]* of the extracted" $(BROKEN)/rc_scaled.log
+	$(PYTHON) checks/stage_margins.py --reports rpl_link=$(MARGIN_CASES)/within $(CASE_MARGINS) > $(BROKEN)/margins_within.log
+	! $(PYTHON) checks/stage_margins.py --reports rpl_link=$(MARGIN_CASES)/short $(CASE_MARGINS) > $(BROKEN)/margins.log
+	grep -q "^FAIL: rpl_link: global route margin proved short: the next stage consumed 35.1 ps of the 30 ps" $(BROKEN)/margins.log
+	grep -q "^FAIL: rpl_link: WNS is -4.6 ps before the repair that follows the global route" $(BROKEN)/margins.log
+	! $(PYTHON) checks/stage_margins.py --reports rpl_link=$(BROKEN)/no_reports $(CASE_MARGINS) > $(BROKEN)/margins_missing.log
+	grep -q "^FAIL: cannot run: stage report .*5_dplace.timing.rpt is missing" $(BROKEN)/margins_missing.log
+	sed 's/^\(  PIN\|  END\) reg_req$$/\1 reg_request/' $(BUILD)/lewes_rpl/handoff/lewes_rpl.lef > $(BROKEN)/lewes_rpl.lef
+	! $(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --level lewes_rpl --only lef \
+	  --lef $(BROKEN)/lewes_rpl.lef --out $(BROKEN)/views > $(BROKEN)/views_lef.log
+	grep -q "^FAIL: lewes_rpl: GDS label reg_req is no LEF pin" $(BROKEN)/views_lef.log
+	grep -q "^FAIL: lewes_rpl: LEF pin reg_request has no GDS label on its shapes" $(BROKEN)/views_lef.log
+	sed 's/get_ports {fab_ready}/get_ports {fab_ready fab_retry}/' $(BUILD)/rpl_link/handoff/rpl_link_func.sdc \
+	  > $(BROKEN)/rpl_link_func.sdc
+	! $(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --level rpl_link --only sdc \
+	  --sdc $(BROKEN)/rpl_link_func.sdc --out $(BROKEN)/views > $(BROKEN)/views_sdc.log
+	grep -q "^FAIL: rpl_link func: .*fab_retry.* not found" $(BROKEN)/views_sdc.log
 	@echo "check-tests: every broken input failed its check"

@@ -23,20 +23,22 @@ and C estimates against extraction in the same way.
 
 The make targets are listed below.
 
-========================= ================== ================================================
-Target                    Script             Judges
-========================= ================== ================================================
-``check-scan-rpl_link``   ``scan_shift.py``  every partition chain shifts a pattern
-``check-scan-lewes_rpl``  ``scan_shift.py``  every top chain, through the four partitions
-``check-xprop-rpl_link``  ``xprop.py``       no partition control output is X or Z
-``check-xprop-lewes_rpl`` ``xprop.py``       no top control output is X or Z
-``check-slvt``            ``cell_share.py``  SLVT share of each level, utilization reported
-``check-ir``              ``ir_share.py``    each level's drop against its share, and the sum
-``check-flat-timing``     ``flat_timing.py`` flat setup at SS, hold at FF, insertion and skew
-``rc-fit``                ``fit_rc.py``      fits wire R and C into ``flow/layer_rc.tcl``
-``check-rc-fit``          ``fit_rc.py``      estimates against extraction, paths and C
-``check-tests``           all                each check fails on a broken input
-========================= ================== ================================================
+========================= ==================== ================================================
+Target                    Script               Judges
+========================= ==================== ================================================
+``check-scan-rpl_link``   ``scan_shift.py``    every partition chain shifts a pattern
+``check-scan-lewes_rpl``  ``scan_shift.py``    every top chain, through the four partitions
+``check-xprop-rpl_link``  ``xprop.py``         no partition control output is X or Z
+``check-xprop-lewes_rpl`` ``xprop.py``         no top control output is X or Z
+``check-slvt``            ``cell_share.py``    SLVT share of each level, utilization reported
+``check-ir``              ``ir_share.py``      each level's drop against its share, and the sum
+``check-flat-timing``     ``flat_timing.py``   flat setup at SS, hold at FF, insertion and skew
+``rc-fit``                ``fit_rc.py``        fits wire R and C into ``flow/layer_rc.tcl``
+``check-rc-fit``          ``fit_rc.py``        estimates against extraction, paths and C
+``check-stage-margins``   ``stage_margins.py`` setup WNS of each stage against its margin
+``check-views``           ``check_views.py``   hand-off views read back: LEF, Liberty, SDC
+``check-tests``           all                  each check fails on a broken input
+========================= ==================== ================================================
 
 The databases default to ``build/LEVEL/final.odb``. ``DB_rpl_link`` and
 ``DB_lewes_rpl`` point the checks at an earlier checkpoint. The flat timing
@@ -443,10 +445,17 @@ wire R and C         ``flow/layer_rc.tcl`` with every R and C scaled by        `
                      0.7 (``--scale 0.7``)                                     is 0.712 of the extracted, beyond 5%`` and
                                                                                ``69 of 200 path delays differ by more than
                                                                                10%``, and the same for placement
+stage margins        ``tests/cases/stage_margins/short``: routes before the    ``global route margin proved short: the next
+                     ECO at -4.6 ps after a repair to +30.5 ps                 stage consumed 35.1 ps of the 30 ps margin``
+stage margins        a reports folder that does not exist                      ``cannot run: stage report ... is missing``
+views, LEF           the top's LEF with pin ``reg_req`` renamed                ``GDS label reg_req is no LEF pin``
+views, SDC           the partition's SDC naming a port ``fab_retry``           ``port 'fab_retry' not found``
 ==================== ========================================================= ===================================================
 
 The IR check with the partition's case at 0.8% and the same top passes, so the
-failure above comes from the figures alone.
+failure above comes from the figures alone, and the same holds for the stage
+margin case ``within``. The lines of the two new checks were run alone, the
+view lines on the R06 and R07 views in a folder of their own.
 
 The flat lines of ``check-tests`` need the top's final database and have not
 run. On the partition alone, ``scale_net.py`` scaled the net reaching
@@ -455,9 +464,97 @@ with ``ss: core_clk skew 150.7 ps from nak_map[15]$_DFF_P_/CLK to
 u_ports.skid_word[170]$_DFF_P_/CLK, above 100 ps``, besides the setup miss
 that the late quarter of the tree causes. The same views unscaled pass.
 
-10. Open items
+10. Stage setup margins
+=======================
+
+Placement, the clock tree and global routing each repair setup to a margin,
+and the next stage must consume it without WNS going negative (Lewes-RPL
+Constraints, section 5). ``checks/stage_margins.py`` reads the stage reports
+of each level and prints one row a stage. The readings are listed below, all
+at SS.
+
+============ ================================ ========================== ===========================
+Stage        WNS after its repair             Next stage, before repair  Margin
+============ ================================ ========================== ===========================
+placement    ``5_dplace.timing.rpt``          ``6_cts_tree.summary``     ``PLACE_SETUP_MARGIN``
+clock tree   ``6_cts.summary``                ``7_groute_route.summary`` ``CTS_SETUP_MARGIN``
+global route ``7_groute.summary``             ``9_eco_routed.summary``   ``GROUTE_SETUP_MARGIN``
+ECO          ``final.summary``                (sign-off)                 ``ECO_SETUP_MARGIN``
+============ ================================ ========================== ===========================
+
+The consumed margin is the WNS after a repair less the WNS of the next
+stage before its own. A level fails where either WNS is negative and where
+a stage consumes more than the margin before it. Such a margin is reported
+as proved short, with the margin that the run needs, rounded up to 5 ps. A
+missing report or line fails with ``cannot run``, and the table ends at the
+first stage not yet run. Each margin is the default of its stage script, or
+the environment's value of the same variable. A run made with other values
+is judged with ``MARGINS="--margin VARIABLE=PS"``.
+
+The builds of R06 and R07 used the earlier margins (0, 20 and 10 ps). With
+those values the check gives the table below. Every row fails.
+
+========= ============ ========= ====== ========== ========= ====================
+Level     Stage        WNS after Margin WNS before Consumed  Margin from this run
+========= ============ ========= ====== ========== ========= ====================
+partition placement    -7.2      0      -211.1     203.9     205
+partition clock tree   10.7      20     -20.1      30.8      35
+partition global route 9.9       10     -15.4      25.3      30
+partition ECO          7.8       0      (sign-off)
+top       placement    1.3       0      -39.5      40.8      45
+top       clock tree   27.1      20     -21.6      48.7      50
+top       global route 6.3       10     -23.4      29.7      30
+top       ECO          44.1      0      (sign-off)
+========= ============ ========= ====== ========== ========= ====================
+
+The closure build of the partition, with 55, 40 and 30 ps, had reached global
+routing when the check was run on it. The placement repair stopped at
++8.3 ps, 46.7 ps short of its margin, and the built tree took 150.7 ps, down to
+-142.4 ps. The clock-tree repair stopped at -15.7 ps, and the routes took
+13.1 ps of that stage's margin, down to -28.8 ps. The placement loss is the
+clock-gate enable loss of section 5 of the constraints, which no placement
+margin covers. The rest of that build had not run.
+
+11. Hand-off views
+==================
+
+``make views`` writes the views of both levels into ``build/LEVEL/handoff``:
+GDS, LEF abstract, netlist, a Liberty model and a SPEF for each corner, and
+the SDC of each mode. The top's GDS holds the partition's routed layout.
+``checks/check_views.py`` reads them back as a user would, in three parts.
+
+* LEF against GDS. The die area in the GDS must equal the LEF size, every LEF
+  pin rectangle must be a GDS pin shape on the same metal, with a label of
+  the pin's name on it, and every GDS label must be a LEF pin.
+* Liberty against the level's own timing. ``checks/view_timing.tcl`` times
+  the same database with the same SPEF and the same corner, under the
+  hand-off SDC without port delays, loads, driving cells, derates and case
+  analysis, as the model is written. The clock pins must be marked as clocks,
+  and their clock-tree paths must equal the earliest and latest register
+  clock arrival. Each input's setup and hold to ``core_clk`` must equal the
+  largest data arrival less capture latency plus the check, and each
+  output's clock-to-output at the table's first load must equal its arrival
+  at that total load. The tolerance is 1 ps. ``reg_clk`` arcs are not compared.
+* SDC read back. OpenSTA reads the netlist with the SS Liberty and each
+  mode's SDC. A warning of a name that matches nothing fails.
+
+On the hand-off views of R06 and R07, copied to a folder of their own, the LEF
+and SDC parts pass at both levels. The partition's clock-tree paths and all
+671 input checks agree exactly at every corner. Its clock-to-output runs
+above its own timing on every output, by up to 15.9 ps at SS, 8.0 ps at TT and
+5.0 ps at FF, so the check fails there. The cause was not found. The top's
+Liberty at SS fails on its ``core_clk`` tree paths (370 ps as the minimum and
+247 ps as the maximum, against 232 to 450 ps in its own timing), on outputs fed
+by the partitions, about 8 ps high as in the partition, and on eight
+``scan_out`` ports, 160 to 220 ps low. Its 2,251 input checks agree. The
+top's TT and FF models were not compared.
+
+12. Open items
 ==============
 
+* The Liberty models' clock-to-output does not match the levels' own timing
+  (section 11). It is pessimistic for setup at the next level and optimistic
+  for hold there.
 * The two flat lines of ``check-tests`` have not run on the top's final
   database. The factor of 50 on the net to ``u_link2/core_clk`` is a first
   choice and must be seen to push that copy past the skew limit.
