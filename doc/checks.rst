@@ -492,7 +492,8 @@ the environment's value of the same variable. A run made with other values
 is judged with ``MARGINS="--margin VARIABLE=PS"``.
 
 The builds of R06 and R07 used the earlier margins (0, 20 and 10 ps). With
-those values the check gives the table below. Every row fails.
+those values the check gives the table below. Every stage before the ECO fails,
+and the ECO rows meet 0 ps.
 
 ========= ============ ========= ====== ========== ========= ====================
 Level     Stage        WNS after Margin WNS before Consumed  Margin from this run
