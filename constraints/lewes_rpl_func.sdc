@@ -97,12 +97,22 @@ set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[11]}]
 # --------------------------------------------------------------------------
 
 # Both resets are asynchronous and reach only the first stages of reset_sync.
-# Their input delays only clock the ports.
-set_input_delay {*}$core_outside 0    [get_ports core_rst_n]
-set_input_delay {*}$reg_outside  4500 [get_ports reg_rst_n]
+# Their input delays only clock the ports. core_rst_n counts from the clock's
+# edge rather than the mean register, so that its bounds hold the data path
+# from the port alone.
+set_input_delay -clock core_clk 0    [get_ports core_rst_n]
+set_input_delay {*}$reg_outside 4500 [get_ports reg_rst_n]
 
 # core_rst_n is bounded to one core_clk period in place of the clocked check
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# The path into a partition's reset_sync is split at the partition pin. The
+# partition holds 300 ps from its pin to the first stage, so the top holds
+# the rest of the period from its port to the pin. In a flat netlist the pin
+# is no endpoint, and the whole path keeps the period.
+if {![get_property [get_cells u_link0] is_hierarchical]} {
+  set_max_delay 609 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_link*/core_rst_n]
+}
+
 # reg_rst_n is bounded to one reg_clk period in place of the clocked check
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold relation exists for an asynchronous input

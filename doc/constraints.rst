@@ -143,8 +143,8 @@ path inside one clock domain.
 Exception                                   Reason
 =========================================== ============================================================
 case analysis on ``scan_mode``, ``scan_en`` Selects the mode.
-``set_max_delay`` of one period from        The resets are asynchronous and reach only the first stage
-``core_rst_n`` and ``reg_rst_n``,           of a ``reset_sync`` in their own domain. Their ports also
+``set_max_delay`` from ``core_rst_n`` and   The resets are asynchronous and reach only the first stage
+``reg_rst_n`` (section 4.1),                of a ``reset_sync`` in their own domain. Their ports also
 ``set_false_path -hold`` from them          carry an input delay, which only clocks them.
 ``set_max_delay`` of one core period        The clocks have no phase relation. Every path between them
 between ``reg_clk`` and ``core_clk``, both  ends on a ``sync_bit`` first stage or carries register data
@@ -153,7 +153,52 @@ ways, ``set_false_path -hold`` both ways    that is held stable until its synchr
                                             the data ahead of its qualifier.
 =========================================== ============================================================
 
-In ``shift`` the bounds are one period of the 10 ns shift clock.
+In ``shift`` the bounds between the clocks are one period of the 10 ns shift
+clock.
+
+4.1 Reset bound
+---------------
+
+``reg_rst_n`` is bounded to one ``reg_clk`` period. ``core_rst_n`` is bounded
+to one core period from the top's port to the first stage of every
+``reset_sync`` that samples it: the top's own ``u_core_reset`` and one in each
+partition. The path into a partition crosses the partition pin, and each level
+times only its own part, so the period is split at that pin. The bounds are
+listed below.
+
+=========== ============================ =================================== ========== ===========
+Level       From                         To                                  ``func``   ``shift``
+=========== ============================ =================================== ========== ===========
+Top         port ``core_rst_n``          ``u_link*/core_rst_n``              609        6,700
+Partition   pin ``core_rst_n``           first stage of ``u_reset_sync``     300        3,300
+Top         port ``core_rst_n``          first stage of ``u_core_reset``     909        10,000
+=========== ============================ =================================== ========== ===========
+
+At both levels the input delay of ``core_rst_n`` counts from the edge of
+``core_clk`` and not from the mean register arrival, so that a bound with
+``-ignore_clock_latency`` holds the data path from the port alone. Counted from
+the mean arrival, the bound also carried the reference register's clock
+latency (235 ps in the partition and about 400 ps at the top, at SS), and the
+flat path to ``u_link3`` missed the period by 78 ps although each level met
+its own part.
+
+At the top the partition pin is a pin of the partition's Liberty view. Its
+setup arc is the partition's path to the first stage less the partition's
+clock latency to that stage, so the top's check ends inside the partition and
+not at the pin. With the hand-off view of R06 the arc is -96.9 ps at SS, and
+the top requires the pin by 609 + 96.9 = 705.9 ps. On the databases of R06 and
+R07 the path reaches ``u_link3/core_rst_n`` at 385.1 ps, takes 175.2 ps more
+to the first stage, whose setup is 26.4 ps, and the clock reaches that stage
+203.0 ps after the partition pin. The two parts together therefore do not
+bound the whole path to 909 ps. The flat timing check does (Lewes-RPL Project
+Checks, section 6). It reads the top's constraints on the flat netlist, where
+the partition pin is a hierarchical pin and no endpoint, so the split bound is
+applied only where ``u_link0`` is a leaf cell and the whole path keeps the
+period. On the same databases at SS the path to the first stage in ``u_link3``
+arrives at 491.5 ps against 882.6 ps required, and to ``u_core_reset`` at
+348.3 ps.
+
+In ``shift`` each part keeps its ``func`` share of the 10 ns period.
 
 5. Stage setup margins
 ======================

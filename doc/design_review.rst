@@ -15,7 +15,7 @@ stood, its severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review, rows C1 to C5 from a second
 reading of the corrected plan, and rows M1 onwards from the model checks
 described in the Lewes-RPL Model Checking document. Rows beginning with K come
-from the review of the top floorplan's port strips.
+from the review of the top level's port strips and reset bound.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,18 @@ from the review of the top floorplan's port strips.
        port's rate, one access in at least six ``reg_clk`` cycles, so an event
        meets at most one access.
      - walker model; testbench run ``storm``
+   * - K3
+     - The raw ``core_rst_n`` was bounded to 909 ps at both levels, and each
+       level checked only its own part. The path from the top's port to the
+       first synchronizer stage in ``u_link3`` then took about 990 ps at SS,
+       78 ps over the period, while both levels passed.
+     - medium
+     - The period is split at the partition pin: 300 ps from the pin to the
+       first stage inside the partition, 609 ps from the port to the pin at
+       the top, and 909 ps to the top's own synchronizer. The input delay
+       counts from the clock edge, so no register's clock latency enters the
+       bound.
+     - flat timing at SS, which holds the whole path to 909 ps
    * - K4
      - A north strip under 2.16 um holds no row, because rows are cut 2.16 um
        from each partition. The fabric port buffers then find no site near

@@ -1,5 +1,5 @@
 # ==========================================================================
-# scan_thread_top.tcl  Partition chains threaded in series, own chains
+# scan_thread_top.tcl  Partition chains in series, own chains
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -7,63 +7,54 @@
 # --------------------------------------------------------------------------
 
 # Chain k enters u_link0 on scan_in[k] and passes through every partition
-# from west to east. A lockup latch, transparent while core_clk is low,
-# stands at each crossing, so the next partition's first flop captures half
-# a cycle after the last one launched, whatever the skew between them.
+# from west to east on the RTL's own wiring. Each partition ends its chains
+# on a lockup latch of its own clock, so the top adds none. A partition's
+# row in the chain file carries the sums of its own rows, in which the
+# latch counts no shift cycle.
 set partition_chains $build_root/rpl_link/scan_chains.csv
 if {![file exists $partition_chains]} {
   utl::error FLW 80 "$partition_chains is missing"
 }
-set lengths [dict create]
+set lengths   [dict create]
+set inverting [dict create]
 set stream [open $partition_chains r]
 gets $stream
 while {[gets $stream line] >= 0} {
-  dict incr lengths [lindex [split $line ,] 0]
+  set fields [split $line ,]
+  dict incr lengths   [lindex $fields 0] [lindex $fields 5]
+  dict incr inverting [lindex $fields 0] [lindex $fields 6]
 }
 close $stream
 
-set lockup_cell $::tech(lockup_cell)
-set clock_net   [port_net core_clk]
 set rows {}
-
 for {set k 0} {$k < 8} {incr k} {
   if {![dict exists $lengths $k]} {
     utl::error FLW 81 "the partition has no chain $k"
   }
-  set length [dict get $lengths $k]
-  set position 0
   for {set n 0} {$n < 4} {incr n} {
     set link [[block] findInst u_link$n]
-    lappend rows [list $k $position partition u_link$n rpl_link $length $length]
-    incr position
+    lappend rows [list $k $n partition u_link$n rpl_link [dict get $lengths $k] [dict get $inverting $k]]
     if {$n == 3} {
       break
     }
-
-    # Crossing to the next partition, in the strip under the gap
-    set next [[block] findInst u_link[expr {$n + 1}]]
     set launch [[$link findITerm "scan_out\[$k\]"] getNet]
-    set capture [$next findITerm "scan_in\[$k\]"]
-    set x [expr {([um [[$link getBBox] xMax]] + [um [[$next getBBox] xMin]]) / 2}]
-    set y [expr {[um [[$link getBBox] yMin]] - 2.0 - 0.3 * $k}]
-    set latch [add_cell $lockup_cell "scan_lockup_${n}_$k" $x $y]
-    connect_pin $latch D $launch
-    connect_pin $latch CLK $clock_net
-    set through [odb::dbNet_create [block] "scan_lockup_${n}_${k}_q"]
-    connect_pin $latch Q $through
-    $capture disconnect
-    $capture connect $through
-    lappend rows [list $k $position lockup [$latch getName] $lockup_cell 0 0]
-    incr position
+    set capture [[[[block] findInst u_link[expr {$n + 1}]] findITerm "scan_in\[$k\]"] getNet]
+    if {$launch eq "NULL" || $launch ne $capture} {
+      utl::error FLW 83 "u_link$n scan_out\[$k\] does not drive u_link[expr {$n + 1}] scan_in\[$k\]"
+    }
   }
 
   # The top gates the last partition's output again, so that case analysis
   # on scan_mode stops the chain at the port in func, where the partition's
   # model carries no function.
   set last [[block] findInst u_link3]
+  set last_net [[$last findITerm "scan_out\[$k\]"] getNet]
+  if {$last_net eq "NULL"} {
+    utl::error FLW 84 "u_link3 scan_out\[$k\] has no net"
+  }
   set x [expr {[um [[$last getBBox] xMax]] - 2.0}]
   set y [expr {[um [[$last getBBox] yMin]] - 2.0 - 0.3 * $k}]
-  end_chain $k [[$last findITerm "scan_out\[$k\]"] getNet] $and_cell $x $y
+  end_chain $k $last_net $and_cell $x $y
 }
 
 # --------------------------------------------------------------------------

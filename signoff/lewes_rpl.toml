@@ -73,16 +73,11 @@ model = ["tb/models/fakeram7_256x32.sv"]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, lockup latches and the chains through the partitions are added after placement, and the RTL ties scan_out low"
+reason = "scan flops and the chains through the partitions are added after placement, and the RTL ties scan_out low"
 
 # --------------------------------------------------------------------------
 # Structure
 # --------------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where each scan chain crosses from one partition to the next, added with the chains after placement"
 
 # The context word's valid bit is loaded with 1 on every write-back, so
 # synthesis ties that SRAM input high in place of the register
