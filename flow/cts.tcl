@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/late_leaves.tcl
 
 load_corner_checkpoint 5_dplace 0
 
@@ -241,6 +242,13 @@ set slew_margin  [env_or SLEW_MARGIN 20]
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Late leaves once the paths that the registers launch are repaired
+set late_slack [env_or LATE_LEAF_SLACK 10]
+if {[add_late_leaves cts $late_slack {estimate_parasitics -placement}] > 0} {
+  tee -file $report_dir/6_cts.late_leaves.rpt {report_corner_summary 6_cts_late}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # --------------------------------------------------------------------------

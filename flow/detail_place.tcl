@@ -46,6 +46,23 @@ if {$level eq "rpl_link"} {
 # Electrical and setup repair
 # --------------------------------------------------------------------------
 
+# Ideal clocks reach a clock gate together with the flops, but the built
+# tree clocks each gate ahead of them (median 82 ps at SS, about 100 ps with
+# the early derate, in the partition's closure build). The gates' clock pins
+# get that latency here, and every register pin its ideal zero, so that the
+# enables are repaired before the tree takes the time away.
+set gate_latency [env_or PLACE_GATE_LATENCY -100]
+set gate_pins {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $::tech(clock_gate_cells)} {
+    lappend gate_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+set_clock_latency 0 [all_registers -clock_pins]
+if {[llength $gate_pins] > 0} {
+  set_clock_latency $gate_latency $gate_pins
+}
+
 # Placement estimates run short of extracted slew, so the limits carry a
 # margin until routing. The setup margin is the one that the clock tree
 # consumes (Lewes-RPL Constraints, section 5).

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/late_leaves.tcl
 
 load_corner_checkpoint 6_cts 1
 
@@ -47,6 +48,9 @@ proc repair_on_routes {round setup_margin hold_margin slew_margin} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[add_late_leaves groute$round [env_or LATE_LEAF_SLACK 10] {estimate_parasitics -global_routing}] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
