@@ -133,6 +133,42 @@ Ports                                    Share       ``shift``
 ``scan_in``, ``scan_out``                45.0%       4,500
 ======================================== =========== ===========
 
+3.3 Hold budgets
+----------------
+
+The top launches every input that it wires through to a partition from its own
+reference register, the register nearest the mean arrival of its ``core_clk``
+tree. On the top of R07 that reference is clocked 58 ps earlier, against the
+partition pins, than the partition's ``-min 0`` assumes, at both SS and FF.
+The partition therefore carries a hold budget on the inputs that it can pay
+for. The top's own port buffer adds its early delay at FF (BUFx4, about 8 ps),
+so the budget is the shortfall and a 10 ps margin less that delay, rounded to
+-60 ps. One SDC value serves both corners, so the FF delay is the one taken.
+
+The budgets by input group are listed in the table below with the setup that
+each group kept in the partition after padding for -70 ps in N01 (SS, before
+the stage margins).
+
+======================================= =========== =========================== ======================
+Inputs                                  ``-min``    Setup left after -70 ps     Padded
+======================================= =========== =========================== ======================
+``fab_flit``, ``fab_protocol``,          -60        5.0, 41.2, 38.2 ps          in the partition
+``fab_vc``
+``adp_sb_valid``, ``adp_sb_data``        -60        149.4, 124.9 ps             in the partition
+``scan_in``                              -60        136.5 ps                    in the partition
+``fab_valid``                            0          2.4 ps                      on the top (93 ps SS)
+``adp_tx_ready``                         0          0.9 ps                      on the top (139 ps SS)
+``walk_*``, ``cfg_*``, ``link_id``       0          not padded                  launched by top flops
+======================================= =========== =========================== ======================
+
+``fab_valid`` and ``adp_tx_ready`` keep too little setup inside the partition
+to share with a 40 ps clock-tree margin, so their hold is padded on the top,
+where their nets keep about 93 and 139 ps of SS setup. ``fab_flit`` keeps
+5 ps at -70 ps on one input (``u_ports.skid_word[103]``), which the 10 ps
+that -60 ps returns at FF raises to about 30 ps at SS. The shortfall depends on
+the top's tree and must be measured again on each new one, which the flat
+timing check does at SS and FF.
+
 4. Exceptions
 =============
 

@@ -22,6 +22,20 @@ load_corner_checkpoint 6_cts 1
 # each layer is held back so that global routing spreads those nets.
 set_global_routing_layer_adjustment $signal_min-$signal_max 0.25
 
+# The tree builder's double-spacing rule on the partition's clock nets stops
+# incremental routing during repair with a heap underflow (GRT-0183), so
+# those nets are routed at the default rule
+if {$level eq "rpl_link"} {
+  set cleared 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 104 "$cleared clock nets routed at the default rule"
+}
+
 global_route -congestion_report_file $report_dir/7_groute.congestion.rpt -verbose
 
 save_image -resolution 0.1 -display_option {{Heat Maps/Routing Congestion} true} \
