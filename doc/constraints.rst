@@ -314,3 +314,69 @@ lost 124 ps. The clock-tree repair recovers these (from -211.1 to +10.2 ps in
 this build), so the placement margin is set for the register and port paths,
 whose loss comes from the tree's skew and derates. The derived margins come
 from one build and no build has run with them yet.
+
+6. Top clock tree
+=================
+
+The limits that the top's clock tree is built and checked against are listed
+below. Insertion and skew count ``core_clk`` at SS over every register clock
+pin of both levels. ``reg_clk`` is reported apart and has no skew limit
+across the levels.
+
+================================================= ==============================
+Item                                              Value
+================================================= ==============================
+``core_clk`` insertion, both levels, SS            at most 595 ps
+``core_clk`` skew, both levels, SS                 at most 100 ps
+Clock slew at a register clock pin, TT             at most 60 ps
+Trunk and partition tree wire, M6 and M7           0.096 um wide
+Leaf net of the register tree                      at most 30 um half perimeter
+================================================= ==============================
+
+The trunk and the tree to the partitions are drawn three times the minimum
+width. An even multiple of the minimum width breaks rules M6.W.3 and M7.W.3
+of the kit's DRC deck, which the earlier double-width rule did at ten places.
+The rule sets no spacing of its own, because the layer's spacing table already
+asks 0.072 um beside a wire this wide, and a wider spacing left the global
+router an overflowed cell at the root.
+
+Clock wires are estimated at the clock tree with the trunk's R and C fitted to
+OpenRCX on a routed top (``flow/trunk_rc.tcl``, written by ``flow/fit_rc.py
+trunk`` and judged by ``flow/fit_rc.py check-trunk``). On R07's routed top the
+double-width trunk extracts at 13.0 ohm/um and 0.123 fF/um of Steiner length.
+The tree had assumed 5.93 ohm/um and 0.176 fF/um, which gave the trunk 0.45 of
+its extracted resistance and 1.42 of its capacitance. Extraction with the
+kit's rules thus gives the double-width wire about the resistance of a plain
+M6 wire (11.86 ohm/um), so the fitted values are kept for the wider rule until
+a routed top with that rule is fitted. The check fails with the values scaled
+by 0.7.
+
+The register tree's H-tree ends at 15 sinks a region and leaves each leaf
+buffer at its region's branch point. In the south strip that point lay up to
+90 um from the registers, and 15 walker clock pins reached 79.9 ps at TT on
+extraction. The flow moves every leaf buffer to the centre of its registers
+and gives a leaf wider than 30 um a copy of its buffer, so the long wire is
+driven into a buffer input and not into clock pins.
+
+The figures at global routing are compared below, for R07 and for the top
+floorplan with the north port strip, built with the earlier tree script and
+with this one. All are estimates at SS on global-route parasitics, with the
+partition's insertion taken from its Liberty view (161.6 to 222.5 ps), except
+the slew, which is at TT.
+
+=================================== ================ ================ ================
+Figure                              R07              Earlier tree,    This tree,
+                                                     new floorplan    new floorplan
+=================================== ================ ================ ================
+Flat insertion (ps)                 509.1            502.1            489.8
+Flat skew (ps)                      67.9             62.0             64.0
+Partition clock pins (ps)           279.5 to 280.9   278.5 to 279.5   264.1 to 264.7
+Top ``core_clk`` flops, mean (ps)   464.5            488.3            476.1
+Top ``core_clk`` flops, skew (ps)   45.3             45.3             44.6
+``reg_clk`` flops, mean (ps)        364.5            377.5            375.0
+Worst clock slew, TT (ps)           92.1             111.4            15.1
+Clock pins over 60 ps at TT         15               1                0
+=================================== ================ ================ ================
+
+The routed trunk with the wider rule has not yet been checked against the DRC
+deck or extracted.

@@ -66,6 +66,37 @@ if {$task eq "lengths"} {
 }
 
 # --------------------------------------------------------------------------
+# Trunk lengths
+# --------------------------------------------------------------------------
+
+# The top's trunk nets are those on the clock_trunk rule of the top's clock
+# tree script. Their Steiner lengths and pin resistances come as for the
+# clock wire above.
+if {$task eq "trunk"} {
+  set stream [open $out_dir/trunk_nets.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      puts $stream [$net getName]
+    }
+  }
+  close $stream
+
+  source $::tech(set_rc_tcl)
+  foreach via $via_layers {
+    set_layer_rc -via $via -resistance 0
+  }
+  zero_wires
+  set_wire_rc -clock -resistance 0 -capacitance 1
+  estimate_parasitics -placement -spef_file $out_dir/placement_clock.spef
+
+  source $::tech(set_rc_tcl)
+  zero_wires
+  estimate_parasitics -placement -spef_file $out_dir/placement_vias.spef
+  exit
+}
+
+# --------------------------------------------------------------------------
 # Parasitics of the view
 # --------------------------------------------------------------------------
 
