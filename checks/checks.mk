@@ -22,7 +22,7 @@ HANDOFF_LINK   ?= $(BUILD)/rpl_link/handoff
         check-slvt check-ir check-flat-timing check-rc-fit rc-fit check-stage-margins check-views check-tests
 
 checks: check-scan-rpl_link check-scan-lewes_rpl check-xprop-rpl_link check-xprop-lewes_rpl \
-        check-slvt check-ir check-flat-timing check-stage-margins check-views
+        check-slvt check-ir check-flat-timing check-stage-margins check-views check-rc-fit check-trunk
 
 # --------------------------------------------------------------------------
 # Scan shift
@@ -75,12 +75,24 @@ check-flat-timing:
 # routed one. rc-fit rewrites flow/layer_rc.tcl, check-rc-fit judges it.
 RC_INPUTS = --groute-db $(BUILD)/rpl_link/7_groute.odb --route-db $(BUILD)/rpl_link/8_route.odb \
             --spef $(BUILD)/rpl_link/8_route.spef --tech $(BUILD)/tech/tech.tcl --threads $(NUM_THREADS)
+RC_INPUTS_TOP = --level lewes_rpl --groute-db $(BUILD)/lewes_rpl/7_groute.odb \
+                --route-db $(BUILD)/lewes_rpl/8_route.odb --spef $(BUILD)/lewes_rpl/8_route.spef \
+                --tech $(BUILD)/tech/tech.tcl --abstract $(BUILD)/rpl_link/abstract --threads $(NUM_THREADS)
 
 rc-fit:
 	$(PYTHON) flow/fit_rc.py fit $(RC_INPUTS) --rc flow/layer_rc.tcl --out $(CHECKS)/rc_fit
 
 check-rc-fit:
 	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS) --out $(CHECKS)/rc_check
+	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS_TOP) --out $(CHECKS)/rc_check_top
+
+# The top's clock trunk against its extraction. trunk-fit rewrites
+# flow/trunk_rc.tcl, check-trunk judges it.
+trunk-fit:
+	$(PYTHON) flow/fit_rc.py trunk $(RC_INPUTS_TOP) --trunk-rc flow/trunk_rc.tcl --out $(CHECKS)/trunk_fit
+
+check-trunk:
+	$(PYTHON) flow/fit_rc.py check-trunk $(RC_INPUTS_TOP) --out $(CHECKS)/trunk_check
 
 # --------------------------------------------------------------------------
 # Stage setup margins
@@ -156,6 +168,8 @@ check-tests:
 	grep -q "^FAIL: cannot run: partition SPEF of ss .*missing.spef is missing" $(BROKEN)/flat_missing.log
 	! $(PYTHON) flow/fit_rc.py check $(RC_INPUTS) --scale 0.7 --out $(BROKEN)/rc_scaled > $(BROKEN)/rc_scaled.log
 	grep -q "^FAIL: checked global_routing: total net capacitance is 0\.[0-9]* of the extracted" $(BROKEN)/rc_scaled.log
+	! $(PYTHON) flow/fit_rc.py check-trunk $(RC_INPUTS_TOP) --scale 0.7 --out $(BROKEN)/trunk_scaled > $(BROKEN)/trunk_scaled.log
+	grep -q "^FAIL: checked: trunk resistance is 0\.[0-9]* of the extracted" $(BROKEN)/trunk_scaled.log
 	$(PYTHON) checks/stage_margins.py --reports rpl_link=$(MARGIN_CASES)/within $(CASE_MARGINS) > $(BROKEN)/margins_within.log
 	! $(PYTHON) checks/stage_margins.py --reports rpl_link=$(MARGIN_CASES)/short $(CASE_MARGINS) > $(BROKEN)/margins.log
 	grep -q "^FAIL: rpl_link: global route margin proved short: the next stage consumed 35.1 ps of the 30 ps" $(BROKEN)/margins.log

@@ -461,35 +461,16 @@ foreach inst [concat $fixed_buffers $chain] {
 estimate_parasitics -placement
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
 
-# Ports wired straight to a partition pin keep no top cell, since no row
-# lies between the partitions and the north edge. Hold buffers there would
-# stand in the strip, 130 um away, so their nets are left to the tree's
-# balance.
-set straight 0
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set cells 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      incr cells
-    }
-  }
-  if {$cells == 0} {
-    $net setDoNotTouch 1
-    incr straight
-  }
-}
-utl::info FLW 146 "$straight port nets wired straight to partition pins left unbuffered"
-
-set setup_margin [env_or CTS_SETUP_MARGIN 20]
+# The setup margin is the one that global routing consumes (Lewes-RPL
+# Constraints, section 5). Hold repair may add buffers for up to 40% of the
+# cells, since fab_valid and adp_tx_ready are padded here for the partitions.
+set setup_margin [env_or CTS_SETUP_MARGIN 40]
 set hold_margin  [env_or HOLD_MARGIN 10]
+set slew_margin  [env_or SLEW_MARGIN 20]
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
 # --------------------------------------------------------------------------
 # Legalization and checks

@@ -40,7 +40,7 @@ def session(args, out, **settings):
            "FIT_PATHS": str(PATHS)}
     # The top reads its own set-up over the generated one, and the
     # partition's abstract from its build folder
-    if settings.get("task") == "trunk":
+    if settings.get("task") == "trunk" or args.level == "lewes_rpl":
         env.update({"LEVEL": "lewes_rpl", "TECH_TCL": str(ROOT / "flow/tech_lewes_rpl.tcl"),
                     "TECH_BASE": str(args.tech)})
         link = out / "build" / "rpl_link" / "abstract"
@@ -473,6 +473,7 @@ def check_command(args):
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("command", choices=["fit", "check", "trunk", "check-trunk"])
+    parser.add_argument("--level", default="rpl_link", choices=["rpl_link", "lewes_rpl"])
     parser.add_argument("--groute-db", default="build/rpl_link/7_groute.odb")
     parser.add_argument("--route-db", default="build/rpl_link/8_route.odb")
     parser.add_argument("--spef", default="build/rpl_link/8_route.spef")

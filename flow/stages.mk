@@ -209,7 +209,7 @@ route-lewes_rpl: $(BUILD)/lewes_rpl/8_route.odb
 final-lewes_rpl: $(BUILD)/lewes_rpl/final.odb $(BUILD)/lewes_rpl/final.spef
 gds-lewes_rpl: $(BUILD)/lewes_rpl/final.gds
 
-$(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl.tcl $(TOP_FLOW)
+$(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl.tcl flow/trunk_rc.tcl $(TOP_FLOW)
 	$(call top_stage,flow/cts_lewes_rpl.tcl,6_cts)
 
 $(BUILD)/lewes_rpl/7_groute.odb: $(BUILD)/lewes_rpl/6_cts.odb flow/global_route.tcl $(TOP_FLOW)

@@ -79,12 +79,6 @@ reason = "scan flops and the chains through the partitions are added after place
 # Structure
 # --------------------------------------------------------------------------
 
-# The context word's valid bit is loaded with 1 on every write-back, so
-# synthesis ties that SRAM input high in place of the register
-[[retimed]]
-registers = ["u_walker.dec_word[20]"]
-reason    = "constant register: dec_word[20] is always loaded with 1, and synthesis replaces it by a tie to the context SRAM's wd_in[20]"
-
 # --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
