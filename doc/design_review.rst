@@ -176,6 +176,24 @@ from the review of the top level's port strips and reset bound.
        port's rate, one access in at least six ``reg_clk`` cycles, so an event
        meets at most one access.
      - walker model; testbench run ``storm``
+   * - K1
+     - The outline goals leave 0.5% above the frozen outline (18,200 um2
+       against 18,097 um2 for the partition, 106,800 um2 against 106,296 um2
+       for the top). An outline computed again from each new netlist at 54%
+       could pass them by a row or a site column and move the top.
+     - low
+     - The partition's core is fixed at 144.828 x 120.960 um in its
+       floorplan script, and the top's outline follows from it.
+     - sign-off goals ``die_area_um2`` at both levels
+   * - K2
+     - One -70 ps minimum input budget on every straight input leaves 0.9 ps
+       of setup on ``adp_tx_ready`` and 2.4 ps on ``fab_valid`` inside the
+       partition, which no stage margin can share.
+     - medium
+     - The budget is set by input group (-60 ps on the fabric data, sideband
+       and scan inputs, 0 on ``fab_valid`` and ``adp_tx_ready``), and the top
+       pads those two on its own port buffers.
+     - flat hold at SS and FF; stage-margin table of both levels
    * - K3
      - The raw ``core_rst_n`` was bounded to 909 ps at both levels, and each
        level checked only its own part. The path from the top's port to the
