@@ -22,6 +22,13 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: shift disabled, clock gates follow their functional enables
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: each partition holds its scan_out at 0 through its own
+# scan_mode gate, which the partition's timing model leaves out. Without it
+# the model's lockup latch would launch every chain crossing on the falling
+# edge in func. In a flat netlist the gate itself holds the pins.
+if {![get_property [get_cells u_link0] is_hierarchical]} {
+  set_case_analysis 0 [get_pins {u_link*/scan_out[*]}]
+}
 
 # --------------------------------------------------------------------------
 # On-chip variation

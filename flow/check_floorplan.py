@@ -533,7 +533,10 @@ def check_scan(level, block, chains, target, failures):
                 break
         else:
             last = rows[-1]
-            failures.check(not last["instance"].endswith("stage1"), f"{where} ends on synchronizer {last['instance']}")
+            flops = [row for row in rows if row["kind"] == "flop"]
+            if flops:
+                failures.check(not flops[-1]["instance"].endswith("stage1"),
+                               f"{where} ends on synchronizer {flops[-1]['instance']}")
             kind, item = next_in_chain(net, failures, f"{where} after {last['instance']}")
             if kind == "pin" and item.getInst().getName().startswith("scan_out_gate_"):
                 gate = item.getInst()
@@ -543,10 +546,12 @@ def check_scan(level, block, chains, target, failures):
                 failures.check(reached == [("port", f"scan_out[{k}]")], f"{where}: the gate does not drive scan_out[{k}]")
             else:
                 failures.check(False, f"{where} does not end on a gate to scan_out[{k}]")
+        kinds = [row["kind"] for row in rows]
         if level == "lewes_rpl" and k < target["partition_chains"]:
-            kinds = [row["kind"] for row in rows]
-            failures.check(kinds == ["partition", "lockup"] * 3 + ["partition"],
-                           f"{where}: not threaded through the four partitions with lockup latches")
+            failures.check(kinds == ["partition"] * 4, f"{where}: not threaded through the four partitions in turn")
+        if level == "rpl_link":
+            failures.check(kinds[-1:] == ["lockup"] and kinds.count("lockup") == 1,
+                           f"{where}: does not end on one lockup latch")
     print(f"scan: {len(chains)} chains, {len(flops)} scan flops, lengths " +
           " ".join(str(sum(int(row['length']) for row in rows)) for _, rows in sorted(chains.items())))
 
