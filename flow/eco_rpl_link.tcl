@@ -162,7 +162,9 @@ foreach net [[block] getNets] {
 }
 
 set placed [dict create]
+set existing [dict create]
 foreach inst [[block] getInsts] {
+  dict set existing [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set placed [$inst getName] [[$inst getMaster] getName]
   }
@@ -206,9 +208,9 @@ repair_timing -hold -hold_margin $hold_margin
 set added {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name]} {
+  if {![dict exists $existing $name]} {
     lappend added $inst
-  } elseif {[dict get $placed $name] eq [[$inst getMaster] getName]} {
+  } elseif {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
