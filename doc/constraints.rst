@@ -67,7 +67,8 @@ share of the period that the top's wiring needs. The wire delay of the top is
 estimated from the kit's SS Liberty and the platform's M5 wire R and C
 (19.3 ohm/um, 0.172 fF/um). A repeated line of ``BUFx8_ASAP7_75t_L`` every 100 to
 150 um takes 0.61 ps/um, which is 0.64 ps/um with the 5% late derate. These
-figures are estimates until the top is extracted.
+figures are planning estimates. The extracted top of R07 met setup at sign-off
+with the budgets below.
 
 The other figures used below are listed in the following table.
 
@@ -81,11 +82,13 @@ Skew between the levels, the specification's limit     100 ps
 Uncertainty                                            27 ps
 ====================================================== ========
 
-The partitions stand against the north edge, 5 um from it. The south strip is
-31 um high. The walker's link side is at the centre of the strip, and the
-register block at its west end. On a 675 um wide top the longest wire from a
-partition's south-edge centre to the walker is 280 um (``u_link0`` and
-``u_link3``), and to the register block 600 um (``u_link3``).
+The partitions stand under a 4.32 um north strip, 9.72 um from the north edge,
+and the south strip is 24.84 um high (Lewes-RPL Design Specification, section
+6.2). The walker's link side is at the centre of the strip, and the register
+block at its west end, under ``u_link0``. On the 651.8 um wide top the longest
+wire from a partition's walker pins to the centre of the strip is about 285 um
+(``u_link3``). The longest from a partition's configuration and status pins to
+the far end of the register block is about 540 um (``u_link3``).
 
 3.2 Budgets
 -----------
@@ -95,15 +98,15 @@ The partition's budgets, in ``func``, are derived in the table below.
 ================================== ============== ============================================ ===========
 Ports                              Top budget     Top's own path                               Partition
 ================================== ============== ============================================ ===========
-``fab_*``                          455            port buffer and 5 um of wire, 33 ps          500
+``fab_*``                          455            port buffer and 10 um of wire, 36 ps         500
                                                   (45 ps allowed)
-``adp_*``                          364            port buffer and 36 um of wire, 53 ps         434
+``adp_*``                          364            port buffer and 30 um of wire, 49 ps         434
                                                   (70 ps allowed)
-``walk_evt_*``, ``walk_rsp_*``     (inside)       280 um of wire 179 ps, clock-to-output or    600
-                                                  setup up to 60 ps, skew 100 ps, 339 ps in
+``walk_evt_*``, ``walk_rsp_*``     (inside)       285 um of wire 182 ps, clock-to-output or    600
+                                                  setup up to 60 ps, skew 100 ps, 342 ps in
                                                   all
-``cfg_*``, ``sts_*``, ``link_id``  (inside)       600 um of wire 384 ps, clock-to-output       600
-                                                  60 ps, skew 100 ps, 544 ps in all
+``cfg_*``, ``sts_*``, ``link_id``  (inside)       540 um of wire 346 ps, clock-to-output       600
+                                                  60 ps, skew 100 ps, 506 ps in all
 ``scan_in``, ``scan_out``          409            as the top's test ports                      409
 ================================== ============== ============================================ ===========
 
@@ -111,13 +114,13 @@ For the fabric and adapter ports the partition budget is the top budget plus the
 top's own path, rounded up. For the walker, register-block and status ports the
 budget is the time that the top needs outside the partition. The uncertainty is
 taken once, on the partition's side. A budget of 600 ps leaves the partition
-282 ps after uncertainty, for a clock-to-output and output
-buffer on the registered outputs, and for an input buffer and setup on the
-registered inputs. ``adp_tx_ready`` is the one input that is not registered
-first. With 434 ps outside, 448 ps remain for its fanout to the load enables of
-the transmit register and its queue.
+282 ps after uncertainty, for a clock-to-output and output buffer on the registered
+outputs, and for an input buffer and setup on the registered inputs.
+``adp_tx_ready`` is the one input that is not registered first. With 434 ps
+outside, 448 ps remain for its fanout to the load enables of the transmit
+register and its queue.
 
-The ``cfg_*`` and ``sts_*`` wires to ``u_link3`` keep the least margin, 56 ps
+The ``cfg_*`` and ``sts_*`` wires to ``u_link3`` keep the least margin, 94 ps
 on the estimate above. The top can route them on M6 or M7, whose resistance is
 lower, or add a register stage if extraction shows the margin gone.
 
@@ -179,6 +182,11 @@ path inside one clock domain.
 Exception                                   Reason
 =========================================== ============================================================
 case analysis on ``scan_mode``, ``scan_en`` Selects the mode.
+case analysis 0 on ``u_link*/scan_out`` in  Each partition holds its ``scan_out`` at 0 in ``func``
+``func``, where the partition is a macro    through its own ``scan_mode`` gate, which its timing model
+                                            leaves out. Without the case the model's lockup latch would
+                                            launch every chain crossing on the falling edge. In the flat
+                                            netlist the gate itself holds the pins.
 ``set_max_delay`` from ``core_rst_n`` and   The resets are asynchronous and reach only the first stage
 ``reg_rst_n`` (section 4.1),                of a ``reset_sync`` in their own domain. Their ports also
 ``set_false_path -hold`` from them          carry an input delay, which only clocks them.

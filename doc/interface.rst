@@ -106,7 +106,7 @@ once.
 ``fabN_ready`` is 0 in any cycle in which one of these holds:
 
 * the core domain is in reset, or ``enable`` of ``LINKN_CFG`` is 0,
-* the window is full: ``head - tail`` (modulo 4096) has reached the window limit,
+* the window is full, that is ``head - tail`` (modulo 4096) has reached the window limit,
 * a replay is streaming (from the walker's response to the last resent flit),
 * the transmit path is stalled by the adapter.
 
@@ -179,13 +179,13 @@ window is empty, in which case it is dropped. Otherwise no event is raised.
 ---------------
 
 The walker's response gives the resend mode, a timeout and a window limit for
-the link (section 8). On the response, the replay starts at ``start``. This is the
-event's sequence number while that entry has not been freed since the event was
-raised, and the current ``tail`` once an ACK has freed it. The decision follows
-the ACK, not a compare of sequence numbers at the response, because the window
-can wrap round while the walker decides. A flit prefetched for a freed entry is
-discarded. Which entries are resent, in ascending sequence order, depends on the
-mode.
+the link (section 8). On the response, the replay starts at ``start``. This is
+the event's sequence number while that entry has not been freed since the event
+was raised, and the current ``tail`` once an ACK has freed it. The decision
+follows the ACK, not a compare of sequence numbers at the response, because the
+window can wrap round while the walker decides. A flit prefetched for a freed
+entry is discarded. Which entries are resent, in ascending sequence order,
+depends on the mode.
 
 ================ ============ ====================================================
 Mode             Event        Entries resent
@@ -195,17 +195,18 @@ selective        nak          every entry from ``start`` whose nak bit is set
 selective        timeout      every entry in the window without a selective-ack bit
 ================ ============ ====================================================
 
-A resend clears the entry's nak bit. The bits are read as the replay reaches each
-entry, so a NAK or SACK that arrives during the replay for an entry ahead of its
-position counts. An entry freed by an ACK before it is resent is not resent, also
-during the replay. The check is made where a resent entry enters the transmit
-register or its queue. An ACK sampled at edge n frees entries for this check from
-edge n + 2, so an entry that enters the transmit path at edge n + 1 or earlier
-may still be sent. Such a flit carries its own payload, because freed storage is written
-again only by new flits, which wait until the replay has ended. A SACK does not remove an entry from a go-back-N replay. If no entry remains, the replay
-ends without sending anything. The fabric port stays closed while the replay
-streams. ``head`` does not move during a replay, so no entry beyond ``head - 1`` at the
-response is ever part of it.
+A resend clears the entry's nak bit. The bits are read as the replay reaches
+each entry, so a NAK or SACK that arrives during the replay for an entry ahead
+of its position counts. An entry freed by an ACK before it is resent is not
+resent, also during the replay. The check is made where a resent entry enters
+the transmit register or its queue. An ACK sampled at edge n frees entries for
+this check from edge n + 2, so an entry that enters the transmit path at
+edge n + 1 or earlier may still be sent. Such a flit carries its own payload, because
+freed storage is written again only by new flits, which wait until the replay
+has ended. A SACK does not remove an entry from a go-back-N replay. If no entry
+remains, the replay ends without sending anything. The fabric port stays closed
+while the replay streams. ``head`` does not move during a replay, so no entry
+beyond ``head - 1`` at the response is ever part of it.
 
 A NAK during a replay sets its entry's nak bit. If the entry lies ahead of the
 replay's position and the mode would send it, it is resent in this replay.
@@ -226,19 +227,19 @@ selective replay is reading. That entry is dropped and its cycle stays empty.
 
 The link measures time in ticks of ``tick + 1`` core cycles (``LINKN_CFG``). A
 tick counter counts cycles from 0 and the wheel advances in a cycle in which the
-counter has reached ``tick``, so a smaller written ``tick`` takes effect at once. A
-timer wheel of ``TIMER_SLOTS`` slots (64 in this build, see ``PARAMETERS``)
-advances one slot a tick. A new flit is entered in the cycle after it is accepted
-(when it is stamped). A flit stamped while the wheel is at slot p is due in slot
-(p + T) mod ``TIMER_SLOTS``, where T is the link's timeout in ticks. A
-slot holds the highest sequence number due in it. When the wheel reaches a slot
-whose sequence number is still in the window, a timeout is raised, and the slot
-is emptied. Every slot is compared with the window every cycle, and a slot whose
-sequence number has left the window (acknowledged) is emptied at once, so a
-sequence number that wraps round can never match an old slot. The timeout
-of a flit therefore falls between ``(T - 1) x (tick + 1) + 1`` and
-``T x (tick + 1)`` cycles after it was stamped, and a timeout occurs only for an
-entry that has been unacknowledged for at least that long.
+counter has reached ``tick``, so a smaller written ``tick`` takes effect at
+once. A timer wheel of ``TIMER_SLOTS`` slots (64 in this build, see
+``PARAMETERS``) advances one slot a tick. A new flit is entered in the cycle
+after it is accepted (when it is stamped). A flit stamped while the wheel is at
+slot p is due in slot (p + T) mod ``TIMER_SLOTS``, where T is the link's timeout
+in ticks. A slot holds the highest sequence number due in it. When the wheel
+reaches a slot whose sequence number is still in the window, a timeout is
+raised, and the slot is emptied. Every slot is compared with the window every
+cycle, and a slot whose sequence number has left the window (acknowledged) is
+emptied at once, so a sequence number that wraps round can never match an old
+slot. The timeout of a flit therefore falls between ``(T - 1) x (tick + 1) + 1``
+and ``T x (tick + 1)`` cycles after it was stamped, and a timeout occurs only
+for an entry that has been unacknowledged for at least that long.
 
 When a replay starts, every slot is cleared, a held timeout is dropped, and the
 newest entry (``head - 1``) is entered in the slot T ticks ahead, where T is the
@@ -305,8 +306,9 @@ rule, sends the response to the link and writes the context back.
 * When the retry limit is not 0 and the new count reaches it, the written rule
   pointer is the rule's next rule, the count is written as 0, and the link's bit
   in ``IRQ_STATUS`` is set when the write-back takes place. A write-back
-  cancelled by a register write sets no bit, because the rule did not advance. Otherwise the rule pointer is written as the rule read
-  and the count as the new count.
+  cancelled by a register write sets no bit, because the rule did not advance.
+  Otherwise the rule pointer is written as the rule read and the count as the
+  new count.
 * last seq becomes s, last valid becomes 1, events increases by 1, and first rule
   is unchanged. With a retry limit of 0 the count wraps modulo 16.
 * The response carries the rule's mode, timeout and window, as clamped in 8.1.
@@ -333,8 +335,8 @@ new event, so it waits at most two core cycles for the table. A register access
 can use the cycle of a cancelled write-back. An event is delayed by the events
 ahead of it (at most three) and by at most two core cycles for each register
 access that meets it. The register port completes at most one access in six
-``reg_clk`` cycles, so an event meets at most one. A register write to
-a context that an event in flight has already read wins: that event's write-back
+``reg_clk`` cycles, so an event meets at most one. A register write to a
+context that an event in flight has already read wins. That event's write-back
 is cancelled, the register value stands, and the event's response is sent
 unchanged. A register read of such a context returns the value before the event.
 A register write to a rule takes effect for every event whose rule read comes
@@ -381,15 +383,15 @@ Address                 Name             Access Fields (reset value)
 ``0x0302``              PARAMETERS       RO     ``[7:0]`` ``TIMER_SLOTS``
 ======================= ================ ====== ============================================================================================
 
-A write of ``LINKN_CFG`` loads the written timeout and window limit into the link
-at once (clamped as in 8.1, while the register reads back as written), in place of those of the last response. The tick
-length and enable take effect within three core cycles of the write. The event counters count every
-event that the link raises and wrap at 2^32. The timestamp of an entry is the
-core cycle count at which it was accepted, modulo 2^27, counted from 0 in the
-first cycle after the core reset ends. ``reg_irq`` is 1 while any bit of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. Writing 1 to a bit of
-``IRQ_STATUS`` clears it. A rule advance and a clearing write in the same cycle
-leave the bit set.
+A write of ``LINKN_CFG`` loads the written timeout and window limit into the
+link at once (clamped as in 8.1, while the register reads back as written), in
+place of those of the last response. The tick length and enable take effect
+within three core cycles of the write. The event counters count every event that
+the link raises and wrap at 2^32. The timestamp of an entry is the core cycle
+count at which it was accepted, modulo 2^27, counted from 0 in the first cycle
+after the core reset ends. ``reg_irq`` is 1 while any bit of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` are both set. Writing 1 to a bit of ``IRQ_STATUS`` clears it. A
+rule advance and a clearing write in the same cycle leave the bit set.
 
 10. Resets alone
 ================
@@ -401,16 +403,15 @@ Reset            Outcome
 ================ =========================================================================
 ``core_rst_n``   From the second ``core_clk`` edge after the input falls, ``fabN_ready``,
                  ``adpN_tx_valid`` and ``adpN_sb_ready`` are 0 and no flit, word or event is
-                 taken. Every link loses its window: sequence numbers restart at 0 and
+                 taken. Every link loses its window. Sequence numbers restart at 0 and
                  flits not yet acknowledged are discarded. ``LINKN_CFG``, the counters,
                  ``LINKN_LAST_EVENT``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to their
-                 reset values. The
-                 rule and context tables keep their contents. A register request is not
-                 acknowledged until the reset ends, and is then carried out. A request
-                 already acknowledged when the reset starts sees ``reg_ack`` fall and may
-                 be carried out a second time after the reset, which leaves the same
-                 state, because every write sets a whole register. ``reg_irq``
-                 falls within three ``reg_clk`` cycles.
+                 reset values. The rule and context tables keep their contents. A
+                 register request is not acknowledged until the reset ends, and is then
+                 carried out. A request already acknowledged when the reset starts sees
+                 ``reg_ack`` fall and may be carried out a second time after the reset,
+                 which leaves the same state, because every write sets a whole register.
+                 ``reg_irq`` falls within three ``reg_clk`` cycles.
 ``reg_rst_n``    From the second ``reg_clk`` edge after the input falls, ``reg_ack``,
                  ``reg_rdata`` and ``reg_irq`` are 0 and no request is taken. The links and
                  the walker run on. An access whose request the core domain has already
@@ -418,7 +419,7 @@ Reset            Outcome
                  effect. After the reset ends, the next request is served normally.
 ================ =========================================================================
 
-In the first cycle after a reset ends, every port of that domain works: the
+In the first cycle after a reset ends, every port of that domain works. The
 fabric port accepts a flit (``LINKN_CFG`` enable is 1 after reset), the sideband
 port takes a word, and a register request raised in that cycle is served.
 
@@ -430,18 +431,20 @@ The outcome where two requests meet on one address or resource is given below.
 =============================================== ===================================================
 Case                                            Outcome
 =============================================== ===================================================
-Register access and walker on the context table Access takes the next free slot, waits at most
-                                                two core cycles; walker events wait behind it
-Register access and walker on the rule table    As above; an event uses the rule at its rule read
+Register access and walker on the context table Access takes the next free slot and waits at
+                                                most two core cycles, walker events wait
+                                                behind it
+Register access and walker on the rule table    As above, and an event uses the rule at its
+                                                rule read
 Register write to a context in flight           Register value stands, event write-back cancelled
 Register read of a context in flight            Value before the event
 Events from all four links in one cycle         Served round-robin (8.3), one start every second
                                                 cycle, each answered once
-NAK during an outstanding event                 Nak bit set; the entry is resent by this replay
-                                                or raises the next event (7.1, 7.2)
+NAK during an outstanding event                 Nak bit set, and the entry is resent by this
+                                                replay or raises the next event (7.1, 7.2)
 NAK during a replay                             As above
-ACK during an outstanding event                 Entries freed; the replay starts at the later of
-                                                the event's entry and the tail (7.2)
+ACK during an outstanding event                 Entries freed, and the replay starts at the
+                                                later of the event's entry and the tail (7.2)
 ACK during a replay                             Freed entries not yet resent are skipped
 Timeout during an outstanding event             Held, then dropped at the replay start (7.4)
 Timeout during a replay                         Held, raised after the replay ends (7.1)
@@ -464,6 +467,7 @@ Write of ``LINKN_CFG`` during an event          Response replaces the written ti
 link number, the walker and register-block ports below, ``link_id``, and eight
 scan chains. The top ties ``link_id`` to the link number and threads chain k of
 every partition in series, from ``u_link0`` to ``u_link3``, on ``scan_in[k]``.
+The partition's own ports are listed below.
 
 ==================== ===== ===== ===========================================================
 Port                 Dir   Width Function

@@ -14,13 +14,12 @@ ASAP7, built for 1.1 GHz at the SS corner (0.63 V, 100 C). Four identical replay
 partitions (``rpl_link``, instances ``u_link0`` to ``u_link3`` from west to east)
 stand in a row under the top level (``lewes_rpl``). The top holds the rule
 walker, which serves retry events from all four links, the register port and
-register block that load its tables, and the two table SRAMs. The chip has about
-111,000 cells and 22 SRAMs.
+register block that load its tables, and the two table SRAMs. The design holds
+22 SRAMs.
 
 Behaviour at the ports, the register map and the outcome of every request that
 meets another on one resource are given in the Lewes-RPL Interface
-Specification. This document gives the structure, the pipeline, the sizes and
-margins, the floorplan, the clocks and the power plan.
+Specification.
 
 2. Levels and sizes
 ===================
@@ -29,21 +28,42 @@ The design is built in two levels, each with its own sign-off configuration. The
 partition is hardened first, and the top uses its abstract and per-corner
 Liberty views.
 
-========= ============= ============= =================================== =============
-Level     Module        Planned cells SRAMs                               Signal layers
-========= ============= ============= =================================== =============
-partition ``rpl_link``  24,000        4 x ``fakeram7_64x256``,            M1 to M6
-                                      1 x ``fakeram7_256x32``
-top       ``lewes_rpl`` 15,000 own    1 x ``fakeram_256x64``,             M1 to M7
-                                      1 x ``fakeram7_128x64``
-========= ============= ============= =================================== =============
+The levels are listed below. Cells are synthesized cells, and the ceiling is
+the limit of the level's sign-off configuration.
+
+========= ============= ========= ========== =================================== =============
+Level     Module        Planned   Ceiling    SRAMs                               Signal layers
+========= ============= ========= ========== =================================== =============
+partition ``rpl_link``  24,000    48,000     4 x ``fakeram7_64x256``,            M1 to M6
+                                             1 x ``fakeram7_256x32``
+top       ``lewes_rpl`` 4,798 own 10,000 own 1 x ``fakeram_256x64``,             M1 to M7
+                                             1 x ``fakeram7_128x64``
+========= ============= ========= ========== =================================== =============
+
+The partition's planned size is the requirements' estimate, which the first
+synthesis met (24,224 cells at 64 timer slots in R01, and 23,665 cells on the
+frozen RTL in R06). The top's planned size is its own first synthesis, with the
+partitions as black boxes (4,798 cells in R01). The requirements estimated
+about 15,000 cells for it, but its own logic is only the rule walker, the
+register port and block, the reset synchronizer and the scan threading, and no
+logic was added to reach the estimate. With four partitions of 24,224 cells the
+design holds about 101,700 synthesized cells, against the early estimate of
+about 111,000. The cells that layout adds (port buffers, hold buffers and the
+clock trees) are counted in the placed and routed runs.
+
+Each ceiling is about twice the planned size, because synthesis settings alone
+can move the count by half. The outlines are fixed at RTL freeze, and the die
+area is a goal of sign-off. The partition's die may be at most 18,200 um2
+against 18,097 um2 for its outline (section 6.1), and the top's at most
+106,800 um2 against 106,296 um2 (section 6.2). The 0.5% between them allows for
+row snapping.
 
 The timer wheel's slot count, ``TIMER_SLOTS``, is the parameter that moves the
 partition's size most. It may be set from 32 to 128. Each slot holds a 12-bit
-sequence number and a valid bit, and is compared with the window every cycle, so
-one slot costs about 13 flip-flops and 40 other cells. The value is chosen after
-the first synthesis to bring the partition nearest 24,000 cells, and the chosen
-value with the counts behind it is in the run record of that synthesis.
+sequence number and a valid bit and is compared with the window every cycle. A
+line fitted to eight trial syntheses from 58 to 66 slots (R01) gives 130 cells a
+slot and 24,000 cells at 63.7 slots, so ``TIMER_SLOTS`` is 64, which also keeps
+the wheel's index a power of two.
 
 3. Partition ``rpl_link``
 =========================
@@ -54,7 +74,7 @@ value with the counts behind it is in the run record of that synthesis.
 A flit enters from the fabric port at the north edge, is stamped, is written into
 the replay buffer and the metadata store, and leaves on the adapter port at the
 south edge in the same pass. Acks and naks return on the sideband, also at the
-south edge.
+south edge. The units are listed below.
 
 ============== ==============================================================================
 Unit           Function
@@ -204,30 +224,73 @@ falls the ports are closed and the tables are quiet.
 5.1 Clock tree
 --------------
 
-``core_clk`` enters at the south-west corner of the top. A trunk of placed buffers
-runs along the south strip on M6, which is horizontal in this kit, with a
-double-width rule, to a root at the strip's centre. From there a balanced tree
-reaches the four partition clock pins at the centre of each partition's south
-edge with equal delay, using M7 only for vertical runs. The top's own registers
-and the table SRAMs hang on leaf trees delayed to the partitions' internal
-insertion.
+``core_clk`` enters on the south edge at the south-west corner of the top. A
+trunk of ``BUFx16f`` repeaters, at most 160 um apart, runs east on a line
+5.4 um above the core's south edge to a root midway between the clock pins of
+``u_link1`` and ``u_link2``. The root drives a branch buffer midway between
+each pair of partitions, and each branch drives one buffer under the clock pin
+of each of its two partitions, at the centre of the partition's south edge.
+The four paths from the pin are equal, each about 600 um of wire. Every net
+from the clock port to the partition pins carries a routing rule of 0.096 um on
+M6 and M7, three times the minimum width, because an even multiple of the
+minimum breaks rules M6.W.3 and M7.W.3 of the kit's DRC deck.
 
-The insertion budget is 595 ps from ``core_clk`` to any register and skew is
-limited to 100 ps across both levels, measured flat. Every path from the pin to a
-partition is about 620 um of wire.
+The top's registers hang on a tap at the root. A chain of ``BUFx4`` buffers
+delays the tap until the registers' mean arrival is the partition pins'
+arrival plus the middle of the partition's own insertion range, read from its
+Liberty view. Below the tap, below each clock gate and on ``reg_clk`` the tree
+builder makes the register trees. Each clock gate is first moved to the centre
+of its registers. Each leaf buffer is then moved to the centre of its
+registers, and a leaf wider than 30 um (half perimeter) is split onto copies of
+its buffer, so that no long wire drives clock pins directly. Each table SRAM
+gets a buffer beside its clock pin, fed from the input of the nearest leaf
+buffer, so it is clocked with the registers around it.
 
-============================== ========= ===============================================
-Item                           Delay     Basis
-============================== ========= ===============================================
-Trunk, pin to partition pin    300 ps    BUFx16f repeaters on M6, fitted wire R and C
-Partition tree                 200 ps    own tree from the south-edge clock pin
+Insertion is limited to 595 ps from ``core_clk`` to any register, and skew to
+100 ps across both levels, measured flat. The budget is split as below, with
+the latest figures measured at SS.
+
+============================== ========= ================================ ====================================
+Item                           Budget    Basis                            Measured
+============================== ========= ================================ ====================================
+Trunk, pin to partition pin    300 ps    ``BUFx16f`` repeaters on M6      279.5 to 280.9 ps (R07, global route)
+Partition tree                 200 ps    own tree from the south-edge pin 214 ps, skew 45 ps (R06, sign-off)
 Late derate (5%)               25 ps     on 500 ps
 Margin                         70 ps     to the 595 ps limit
-============================== ========= ===============================================
+============================== ========= ================================ ====================================
 
-The flow's clock-wire estimate is set to the trunk layer's fitted R and C,
-because the platform's default of 51 ohm/um would show the trunk about 250 ps
-slower than it is.
+Across both levels R07 measured 507 ps of insertion and 89 ps of skew on
+extracted parasitics. The tree described here, with the trunk rule of 0.096 um
+and the split leaves, gives 489.8 ps and 64.0 ps at global routing on the
+floorplan of section 6.2, with the trunk's wire R and C fitted to R07's
+extracted trunk (Lewes-RPL Constraints, section 6). It has not yet been routed
+to extraction.
+
+5.2 Scan
+--------
+
+Both levels use full scan. The partition has eight chains, each a horizontal
+band of flops walked west to east. Each chain ends on a lockup latch (``DLLx1``,
+transparent while ``core_clk`` is low), then on an AND gate with ``scan_mode``,
+so that ``scan_out`` is 0 in the functional mode, and then on the port buffer.
+The latch passes the last bit on at the falling edge, so the first flop of the
+next partition captures it half a cycle later, whatever the skew between the two
+partitions' trees.
+
+The top threads chain k through ``u_link0`` to ``u_link3`` on the RTL's own
+wiring and adds no latch. It gates the output of ``u_link3`` with
+``scan_mode`` again, because the partition's timing model leaves out its own
+gate. The top's own flops form chains 8 to 11, with no chain changing clock.
+The chains of the frozen netlist are listed below. The lockup latches add no
+shift cycle.
+
+========== ============ ============================================
+Chains     Clock        Flops
+========== ============ ============================================
+0 to 7     ``core_clk`` 458 or 459 a partition, 1,832 or 1,836 in all
+8 to 10    ``core_clk`` 337, 337 and 338
+11         ``reg_clk``  153
+========== ============ ============================================
 
 6. Floorplan
 ============
@@ -235,42 +298,57 @@ slower than it is.
 6.1 Partition
 -------------
 
-Utilization is the standard-cell and macro area of the synthesized netlist over
-the core area, as OpenROAD's ``initialize_floorplan`` computes it. The partition
-starts at 54% with an aspect of 1.2:1 (width to height).
+Utilization is the standard-cell and macro area of the netlist over the core
+area, as OpenROAD's ``initialize_floorplan`` computes it from the cells' LEF
+outlines. The outline was fixed at RTL freeze at 54% of the frozen netlist and
+an aspect of 1.2:1 (width to height), in whole sites and row pairs, so that the
+top's floorplan does not move with each new partition netlist. It is derived
+in the table below.
 
-=============================================== ===============
-Item                                            Value
-=============================================== ===============
-Four banks, 33.25 x 46.80 um each               6,224 um2
-Metadata store, 8.36 x 42.00 um                 351 um2
-Standard cells (planned)                        about 4,000 um2
-Core at 54%                                     about 19,600 um2
-Core width x height at 1.2:1                    about 153 x 128 um
-=============================================== ===============
+============================================== ==============================
+Item                                           Value
+============================================== ==============================
+Four banks, 33.25 x 46.80 um each              6,224 um2
+Metadata store, 8.36 x 42.00 um                351 um2
+Standard cells, frozen netlist                 2,859 um2
+Netlist area                                   9,434 um2
+Core at 54% and 1.2:1                          17,471 um2, 144.79 x 120.66 um
+Core in sites (0.054 um) and row pairs         144.828 x 120.960 um, 53.9%
+Die, with a 1.08 um margin                     146.988 x 123.120 um, 18,097 um2
+============================================== ==============================
 
-The banks stand in two stacks of two against the west and east edges with their
-pins, which are all on one side edge on M4, facing a central spine. The west stack
-is mirrored for that. The spine carries the data path from the fabric input
-register at the north edge, through the write broadcast and the metadata store,
-to the bank mux and transmit register at the south edge. The window tracker,
-timer wheel and walker interface sit at the south, near the sideband port. Fabric
-ports are on the north edge, and adapter, sideband, walker, configuration and
-status ports and the clock on the south edge. Signals use M1 to M6, and the power
-pins are on M6.
+The banks stand in two stacks of two against the west and east edges, two rows
+apart within a stack, with their pins, which are all on one side edge on M4,
+facing a central spine. The west stack is mirrored for that. The spine carries
+the data path from the fabric input register at the north edge, through the
+write broadcast and the metadata store, to the bank mux and transmit register
+at the south edge. The window tracker, timer wheel and walker interface sit at
+the south, near the sideband port. Signals use M1 to M6, and the power pins are
+on M6.
+
+The fabric ports are on the north edge. The adapter, sideband, walker,
+configuration and status ports and the clock are on the south edge. The scan
+inputs are on the west edge and the scan outputs on the east edge, at one
+height below the bank stacks, so that a chain passes straight from one
+partition to the next. Every port that switches gets a buffer of its own at its
+pin at detailed placement, ``scan_out`` included.
 
 The fakeram views ask for 50 ps of hold on every input, so about one hold buffer
 on each SRAM input (up to 1,100 in a partition) comes on top of the synthesized
-count. The floorplan leaves room for them in front of the macro pins.
+count. The input hold budgets of the fabric data, sideband and scan inputs
+(Lewes-RPL Constraints, section 3.3) add more. The floorplan leaves room for
+them in front of the macro pins.
 
 6.2 Top
 -------
 
 The top is a 4:1 rectangle. For a partition of width W and height H, a table
 column of width C and a margin m, the top is ``W_top = 4W + 24 + C + 2m`` wide and
-``W_top / 4`` high, rounded to whole rows. The core is split into a strip along
-the north edge of height S_n, the partitions' row of height H, and a strip along
-the south edge of height ``W_top/4 - 2m - H - S_n``.
+``W_top / 4`` high, rounded to whole rows. The column holds a table SRAM
+(16.72 um wide), its 2.16 um halo on both sides and 8 um of logic, rounded up to
+whole sites. The core is split into a strip along the north edge of height S_n,
+the partitions' row of height H, and a strip along the south edge of height
+``W_top/4 - 2m - H - S_n``.
 
 The partitions stand in a row under the north strip, so that the fabric pins on
 the north edge fall straight onto them. ``u_link0`` and ``u_link1``, and
@@ -281,8 +359,9 @@ edge, on M4) facing the walker's table-side logic, which fills the rest of the
 column, so no part of it is a plain channel. The column puts both tables at the
 centre, equally far from every link. The south strip holds the rest of the top's
 logic, with the walker's link side at its centre and the register port and
-register block at its west end. Top signals use M1 to M7. M8 and M9 carry power
-only, and the partitions are joined from M7.
+register block at its west end, where a placement region under ``u_link0``
+holds their registers beside the register pins. Top signals use M1 to M7. M8
+and M9 carry power only, and the partitions are joined from M7.
 
 Every port of the top that switches has a buffer of its own at its pin. The
 partition's buffers behind its own pins do not count for the top. The fabric
@@ -318,9 +397,10 @@ Plain channels                                  11.940 and 11.988 um
 7. Power
 ========
 
-The partition grid has M1 and M2 rails and M5 and M6 straps. The top adds M7, M8
-and M9 straps over the whole die, fed from bumps on M9. The static IR-drop limit
-of 3% per rail is shared between the levels, because their drops add.
+The partition grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
+are its supply pins. The top adds M7, M8 and M9 straps over the whole die, fed
+from bumps on M9. The static IR-drop limit of 3% per rail is shared between the
+levels, because their drops add.
 
 ========= ========= ================================================================
 Level     IR share  SRAM power assumed for IR analysis (estimates)
@@ -328,6 +408,19 @@ Level     IR share  SRAM power assumed for IR analysis (estimates)
 partition 1.0%      3.0 mW per ``fakeram7_64x256``, 1.2 mW per ``fakeram7_256x32``
 top       2.0%      2.5 mW for ``fakeram_256x64``, 2.0 mW for ``fakeram7_128x64``
 ========= ========= ================================================================
+
+The partition grid is listed below. Its M5 straps stand at half the M6 pitch,
+which doubles the vias down to the rails and keeps the drop within the 1%
+share once the inputs carry their hold buffers.
+
+===== ========== ========= ======== ===============================================
+Layer Direction  Width um  Pitch um Joins
+===== ========== ========= ======== ===============================================
+M1    horizontal 0.018     0.54     the cells' supply pins
+M2    horizontal 0.018     0.54     M1, and M5 through stacked vias
+M5    vertical   0.120     2.7      M6, and the SRAMs' M4 supply pins
+M6    horizontal 0.288     5.4      M5, and M7 of the top
+===== ========== ========= ======== ===============================================
 
 The top grid is listed below. Every strap layer carries one VDD and one VSS
 strap in each pitch, and the M9 straps are the top's supply pins.
@@ -360,3 +453,19 @@ clock tree and hold repair, the don't-use list and the SLVT cap. LVT is the main
 flavour and SLVT is held to 28% of cells at each level. Timing figures that
 involve the fakeram macros rest on their typical-only abstract views and are
 estimates.
+
+Every wire estimate before extraction uses per-layer R and C fitted to OpenRCX
+(Lewes-RPL Project Checks, section 7), and the top's clock wires use the
+trunk's own fitted values. Placement, the clock tree and global routing repair
+setup to margins of 55, 40 and 30 ps, which the next stage consumes, and slew
+and capacitance with a 20% margin. The margins are derived in the Lewes-RPL
+Constraints, section 5.
+
+The partition's flow also shifts two groups of clock pins. At placement every
+clock gate's clock pin is timed 100 ps early, as the tree will clock it, so that
+the gates' enables are repaired before the tree is built. After the tree and
+after global routing, a register that captures an input and misses setup is
+moved onto a later clock leaf of its own, at most 45 ps after the mean arrival.
+Global routing routes the partition's clock nets at the default rule, because
+the tree builder's double-spacing rule stopped the incremental router
+(GRT-0183).

@@ -69,31 +69,31 @@ Check                                           Rule
 New flit order                                  each new flit is the next one the fabric gave, with the
                                                 next sequence number modulo 4096 and the same payload,
                                                 no earlier than 3 edges after it was accepted
-Resent flit                                     the payload stored for its sequence number; its entry is
-                                                in the window, or was freed by an ACK at most 4 ready
+Resent flit                                     the payload stored for its sequence number, and its entry
+                                                is in the window or was freed by an ACK at most 4 ready
                                                 cycles earlier (Interface Specification, 7.2)
 Back-to-back replay                             no empty cycle and no new flit between resent flits, and
                                                 no empty cycle after the last resent flit while accepted
-                                                flits wait; a selective replay may leave one cycle empty
-                                                for an entry that an ACK freed during its read (7.3)
+                                                flits wait, except one in a selective replay for an entry
+                                                that an ACK freed during its read (7.3)
 Adapter hold                                    a flit offered while ``adpN_tx_ready`` is 0 stays on the
                                                 port unchanged until it is taken
 Window                                          never more than 256 entries, nor more than the limit that
-                                                the run has set; the fabric port takes at most one flit
-                                                beyond the limit
+                                                the run has set, and the fabric port takes at most one
+                                                flit beyond the limit
 Sideband ready                                  ``adpN_sb_ready`` is 1 whenever the core domain is out of
                                                 reset
 Core reset                                      from the second edge after ``core_rst_n`` falls,
                                                 ``fabN_ready``, ``adpN_tx_valid`` and ``adpN_sb_ready``
-                                                are 0; in the first cycle after the reset the fabric port
-                                                takes an offered flit and the sideband port a word;
+                                                are 0, in the first cycle after the reset the fabric port
+                                                takes an offered flit and the sideband port a word, and
                                                 sequence numbers restart at 0
 Register reset                                  from the second edge after ``reg_rst_n`` falls,
                                                 ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0
 Four-phase handshake                            ``reg_ack`` rises only for a request, holds while
                                                 ``reg_req`` is 1, keeps ``reg_rdata`` steady, and a write
                                                 shows the data of the last read
-Register access in core reset                   not acknowledged while the core domain is in reset; a
+Register access in core reset                   not acknowledged while the core domain is in reset, and a
                                                 request raised during the reset is acknowledged after it
 Interrupt in core reset                         ``reg_irq`` is 0 three ``reg_clk`` cycles into a core reset
 Scan outputs                                    ``scan_out`` is 0 with ``scan_mode`` at 0, while
@@ -294,19 +294,20 @@ below. Each is stated once here and in the code.
 =============================================== =================================================================
 Item                                            Allowance
 =============================================== =================================================================
-Timeout to first resent flit                    12 cycles, as for a nak; the timeout itself is timed from the
-                                                edge after the flit was accepted, where it is stamped
+Timeout to first resent flit                    12 cycles, as for a nak, with the timeout itself timed from
+                                                the edge after the flit was accepted, where it is stamped
 Second timeout of a replay                      timed from the first resent flit of that replay, with 3 cycles
                                                 for the response ahead of it
 Register access wait in a retry storm           the 2-cycle bound is below one ``reg_clk`` cycle, so the
                                                 acknowledge time in the storm may exceed the idle one by at most
-                                                one ``reg_clk`` cycle; starvation shows as a longer wait
+                                                one ``reg_clk`` cycle, and starvation shows as a longer wait
 Selective replay empty cycle                    one empty cycle when an ACK that freed entries was taken at most
                                                 4 edges before the last resent flit
 ACK against a timeout on 1-cycle ticks          an ACK sampled at edge S + T - 1 keeps away the timeout of an
-                                                entry stamped at edge S, and one sampled at S + T does not; the
-                                                timeout falls exactly T cycles after the stamp, and an entry
-                                                counts as acknowledged from the edge after its ACK is sampled
+                                                entry stamped at edge S, and one sampled at S + T does not.
+                                                The timeout falls exactly T cycles after the stamp, and an
+                                                entry counts as acknowledged from the edge after its ACK is
+                                                sampled
 ``reg_rdata`` on a write after a reset          not judged, because the specification does not say which read
                                                 a write shows after a reset of either domain
 =============================================== =================================================================
@@ -315,9 +316,12 @@ ACK against a timeout on 1-cycle ticks          an ACK sampled at edge S + T - 1
 ==========
 
 All twelve runs, and both runs of the partition bench, pass with the testbench
-of this revision on the RTL of commit 0e5b40d, which is unchanged since. The
-figures below were measured by ``signoff run --only bench,coverage,mutants``
-at each level in that state.
+of this revision on the RTL of commit 0e5b40d. The figures below were measured
+by ``signoff run --only bench,coverage,mutants`` at each level in that state.
+The RTL of commit ac3ce27, which writes the context write-back's last-valid bit
+as a constant, passed the twelve runs again in Verilator, with
+``FIGURE link_gbps`` at 281.63 and ``FIGURE nak_to_replay_cycles`` at 11. The
+partition bench, coverage and mutants were not run again on it.
 
 ============================== ===================================================
 Item                           Result
