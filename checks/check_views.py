@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import bisect
 import re
 import sys
 from pathlib import Path
@@ -18,7 +19,7 @@ PARTS   = ["lef", "liberty", "sdc"]
 
 # Liberty figures against the level's own timing. The model and the check
 # time the same database with the same rules, so they may differ by rounding
-# and by the load interpolation of the output tables only.
+# only.
 TOLERANCE_PS = 1.0
 
 MISSES = re.compile(r"not found|matches nothing|no .* matched", re.I)
@@ -192,25 +193,41 @@ def check_liberty(level, corner, lib, build, tech_tcl, sdc, out, timeout):
         if port not in pins or not pins[port]["clock"]:
             failures.append(f"{level} {corner}: {lib.name} has no clock pin {port}")
 
-    # First load index of each output's core_clk arc, for the flat run
+    # Rise and fall tables of each output's core_clk arc
     outputs = {}
     for name, pin in pins.items():
         for related, kind, tables in pin["timing"]:
             if related == "core_clk" and kind == "rising_edge" and "cell_rise" in tables:
-                index = tables["cell_rise"][0][0]
-                value = max(tables[table][1][0] for table in ("cell_rise", "cell_fall") if table in tables)
-                outputs[name] = (index, value)
+                delays = [tables[table] for table in ("cell_rise", "cell_fall") if table in tables]
+                indices = delays[0][0]
+                if len(indices) < 2 or any(index != indices or len(values) != len(indices) for index, values in delays):
+                    raise CheckError(f"{lib}: {name} has no common load axis of its rise and fall tables")
+                outputs[name] = (indices, [values for _, values in delays])
     folder = Path(out) / f"{level}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
-    load_file = folder / "loads.txt"
-    load_file.write_text("".join(f"{{{name}}} {index}\n" for name, (index, _) in sorted(outputs.items())))
+
+    # The top's registers include those inside the partitions, reached
+    # through the clock-tree paths of the partition Liberty that it reads
+    macro_tree = []
+    if level == "lewes_rpl":
+        partition_lib = need_file(Path(build) / f"rpl_link/abstract/rpl_link_{corner}.lib", "partition Liberty")
+        for port, pin in read_liberty(partition_lib).items():
+            if not pin["clock"]:
+                continue
+            tree = {kind: tables for related, kind, tables in pin["timing"]}
+            if any(kind not in tree or "cell_rise" not in tree[kind]
+                   for kind in ("min_clock_tree_path", "max_clock_tree_path")):
+                raise CheckError(f"{partition_lib}: clock pin {port} has no clock-tree paths")
+            macro_tree += [f"rpl_link/{port}", str(tree["min_clock_tree_path"]["cell_rise"][1][0]),
+                           str(tree["max_clock_tree_path"]["cell_rise"][1][0])]
 
     results = folder / "timing.txt"
     run(["openroad", "-no_init", "-exit", str(ROOT / "checks/view_timing.tcl")], folder / "view_timing.log", timeout,
         env={"LEVEL": level, "CORNER": corner, "BUILD_ROOT": str(build), "TECH_TCL": str(tech_tcl),
              "ODB": str(need_file(Path(build) / level / "final.odb", "database")),
              "SPEF": str(need_file(Path(build) / level / "final.spef", "parasitics")),
-             "SDC": str(sdc), "OUT_FILE": str(results), "LOAD_FILE": str(load_file), "NUM_THREADS": "4"},
+             "SDC": str(sdc), "OUT_FILE": str(results),
+             "MACRO_TREE": " ".join(macro_tree), "NUM_THREADS": "4"},
         cwd=ROOT)
     flat = {"clock": {}, "input": {}, "output": {}}
     for words in (line.split() for line in need_file(results, "timing results").read_text().splitlines()):
@@ -220,7 +237,7 @@ def check_liberty(level, corner, lib, build, tech_tcl, sdc, out, timeout):
             elif words[0] == "input":
                 flat["input"].setdefault(words[1], {})[words[2]] = float(words[3])
             elif words[0] == "output":
-                flat["output"][words[1]] = float(words[2])
+                flat["output"][words[1]] = (float(words[2]), float(words[3]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -268,12 +285,19 @@ def check_liberty(level, corner, lib, build, tech_tcl, sdc, out, timeout):
                 compare("input", f"{name} {key}", model[key], own[key])
                 compared += 1
 
-    # Clock to output at the first load index
-    for name, (index, value) in sorted(outputs.items()):
+    # Clock to output at the port net's own capacitance, interpolated on the
+    # table as the delay calculator does, the end segments extended
+    for name, (indices, tables) in sorted(outputs.items()):
         if name not in flat["output"]:
-            failures.append(f"{level} {corner}: {name}: Liberty clock to output {value:.1f} ps, no such path in own timing")
+            failures.append(f"{level} {corner}: {name}: Liberty clock to output "
+                            f"{max(values[0] for values in tables):.1f} ps, no such path in own timing")
             continue
-        compare("output", f"{name} clock to output at {index:g} fF", value, flat["output"][name])
+        load, own = flat["output"][name]
+        segment = min(max(bisect.bisect_right(indices, load) - 1, 0), len(indices) - 2)
+        low, high = indices[segment], indices[segment + 1]
+        model = max(values[segment] + (values[segment + 1] - values[segment]) * (load - low) / (high - low)
+                    for values in tables)
+        compare("output", f"{name} clock to output at its own {load:g} fF", model, own)
     lines.append(f"{level} {corner}: {compared} input checks and {len(outputs)} outputs of core_clk compared, "
                  f"largest differences: clock {worst['clock']:.2f} ps, inputs {worst['input']:.2f} ps, "
                  f"outputs {worst['output']:.2f} ps")
@@ -327,6 +351,9 @@ def check(args):
             found["lef"] = Path(args.lef)
         if args.sdc:
             found["sdc_func"] = Path(args.sdc)
+        if args.liberty:
+            for corner in args.corners or CORNERS:
+                found[f"lib_{corner}"] = Path(args.liberty)
         missing = [name for name, path in found.items() if not path.is_file()]
         for name in missing:
             failures.append(f"{level}: hand-off view {found[name]} is missing")
@@ -361,6 +388,7 @@ if __name__ == "__main__":
     parser.add_argument("--corners", action="append", choices=CORNERS)
     parser.add_argument("--lef", help="a LEF in place of the level's hand-off LEF")
     parser.add_argument("--sdc", help="an SDC in place of the level's hand-off func SDC")
+    parser.add_argument("--liberty", help="a Liberty in place of the level's hand-off Liberty of each corner checked")
     parser.add_argument("--out", default="build/checks/views")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     arguments = parser.parse_args()

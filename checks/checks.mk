@@ -186,4 +186,11 @@ check-tests:
 	! $(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --level rpl_link --only sdc \
 	  --sdc $(BROKEN)/rpl_link_func.sdc --out $(BROKEN)/views > $(BROKEN)/views_sdc.log
 	grep -q "^FAIL: rpl_link func: .*fab_retry.* not found" $(BROKEN)/views_sdc.log
+	sed '/max_clock_tree_path/,/}/ s/values("/values("1/' $(BUILD)/rpl_link/handoff/rpl_link_ss.lib \
+	  > $(BROKEN)/rpl_link_ss.lib
+	! cmp -s $(BUILD)/rpl_link/handoff/rpl_link_ss.lib $(BROKEN)/rpl_link_ss.lib
+	! $(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --level rpl_link --only liberty \
+	  --corners ss --liberty $(BROKEN)/rpl_link_ss.lib --out $(BROKEN)/views > $(BROKEN)/views_liberty.log
+	grep -q "^FAIL: rpl_link ss: core_clk max_clock_tree_path: Liberty 1[0-9]*\.[0-9] ps, own timing [0-9.]* ps" \
+	  $(BROKEN)/views_liberty.log
 	@echo "check-tests: every broken input failed its check"

@@ -52,16 +52,31 @@ set stream [open $out_file w]
 # Clock insertion
 # --------------------------------------------------------------------------
 
+# A hard macro's clock pin counts with the clock-tree paths of its own
+# Liberty added (MACRO_TREE holds cell/pin, earliest and latest in ps), so
+# that the top's arrival covers the registers inside the partitions.
+set macro_tree [dict create]
+foreach {pin earliest latest} [env_or MACRO_TREE ""] {
+  dict set macro_tree $pin [list $earliest $latest]
+}
+
 foreach clock [all_clocks] {
   set early {}
   set late {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set min [get_property $pin arrival_min_rise]
     set max [get_property $pin arrival_max_rise]
-    if {$min ne "" && $min ne "INF" && $max ne "" && $max ne "-INF"} {
-      lappend early $min
-      lappend late $max
+    if {$min eq "" || $min eq "INF" || $max eq "" || $max eq "-INF"} {
+      continue
     }
+    set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+    if {[dict exists $macro_tree $key]} {
+      lassign [dict get $macro_tree $key] inner_min inner_max
+      set min [expr {$min + $inner_min}]
+      set max [expr {$max + $inner_max}]
+    }
+    lappend early $min
+    lappend late $max
   }
   if {[llength $early] > 0} {
     puts $stream [format "clock %s %.3f %.3f %d" [get_name $clock] [tcl::mathfunc::min {*}$early] \
@@ -116,34 +131,29 @@ foreach port $inputs {
 # Outputs
 # --------------------------------------------------------------------------
 
-# Each output is timed at the Liberty's first load index, the port net's own
-# capacitance included, so that both give the arrival at one total load.
-set load_index [dict create]
-set stream_in [open $::env(LOAD_FILE) r]
-foreach line [split [read $stream_in] \n] {
-  if {[llength $line] == 2} {
-    dict set load_index {*}$line
-  }
-}
-close $stream_in
-
+# Outputs are timed with nothing attached. A set_load on a port makes the
+# delay calculator drop that net's SPEF wire, so the Liberty table is
+# interpolated at the port net's own capacitance instead.
+# Inputs lose their delays, so that only register-launched paths reach the
+# outputs, as in the model. A path from an input (scan_mode to scan_out at
+# the top) is a combinational arc of its own in the Liberty.
+unset_input_delay -clock core_clk $inputs
 set_output_delay 0 -clock core_clk [all_outputs]
-dict for {name index} $load_index {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  tee -variable report -quiet [list report_net -digits 4 [$net getName]]
-  if {![regexp {Total capacitance:\s*([-\d.]+)} $report -> own]} {
-    utl::error FLW 140 "no capacitance of the net of $name"
-  }
-  set_load [expr {max($index - $own, 0.0)}] [get_ports $name]
-}
 foreach port [all_outputs] {
   set name [get_full_name $port]
-  if {![dict exists $load_index $name]} {
-    continue
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  tee -variable report -quiet [list report_net -digits 4 [$net getName]]
+  # Some nets report their capacitance as a range, of which the larger end
+  # is used
+  if {![regexp {Total capacitance:\s*([\d.]+)(-([\d.]+))?\s} $report -> own -> larger]} {
+    utl::error FLW 140 "no capacitance of the net of $name"
+  }
+  if {$larger ne ""} {
+    set own $larger
   }
   foreach end [find_timing_paths -to $port -path_delay max -group_path_count 5 -endpoint_path_count 1] {
     if {[get_name [$end target_clk]] eq "core_clk"} {
-      puts $stream "output $name [ps [$end data_arrival_time]]"
+      puts $stream "output $name $own [ps [$end data_arrival_time]]"
       break
     }
   }

@@ -532,23 +532,71 @@ the SDC of each mode. The top's GDS holds the partition's routed layout.
   hand-off SDC without port delays, loads, driving cells, derates and case
   analysis, as the model is written. The clock pins must be marked as clocks,
   and their clock-tree paths must equal the earliest and latest register
-  clock arrival. Each input's setup and hold to ``core_clk`` must equal the
-  largest data arrival less capture latency plus the check, and each
-  output's clock-to-output at the table's first load must equal its arrival
-  at that total load. The tolerance is 1 ps. ``reg_clk`` arcs are not compared.
+  clock arrival. At the top, a partition's clock pin counts with the
+  clock-tree paths of the partition Liberty added, so that the registers
+  inside the partitions are included. Each input's setup and hold to
+  ``core_clk`` must equal the largest data arrival less capture latency plus
+  the check. Each output's clock-to-output, interpolated at the port net's
+  own capacitance, must equal the arrival of the latest register-launched
+  path with nothing attached to the port. A set_load is not used for this,
+  because it makes OpenSTA drop the port net's SPEF wire. The tolerance is
+  1 ps. ``reg_clk`` arcs are not compared.
 * SDC read back. OpenSTA reads the netlist with the SS Liberty and each
   mode's SDC. A warning of a name that matches nothing fails.
 
-On the hand-off views of R06 and R07, copied to a folder of their own, the LEF
-and SDC parts pass at both levels. The partition's clock-tree paths and all
-671 input checks agree exactly at every corner. Its clock-to-output runs
-above its own timing on every output, by up to 15.9 ps at SS, 8.0 ps at TT and
-5.0 ps at FF, so the check fails there. The cause was not found. The top's
-Liberty at SS fails on its ``core_clk`` tree paths (370 ps as the minimum and
-247 ps as the maximum, against 232 to 450 ps in its own timing), on outputs fed
-by the partitions, about 8 ps high as in the partition, and on eight
-``scan_out`` ports, 160 to 220 ps low. Its 2,251 input checks agree. The
-top's TT and FF models were not compared.
+The Liberty carries no derates. ``write_timing_model`` sets the SDC's
+derates, port delays and loads aside, and its arcs are the level's
+underated timing. The next level's own derate applies to the clock-to-output
+arcs, which are cell delays there, but not to the setup and hold arcs, which
+are timing checks. A hold check at a partition input against the Liberty
+therefore lacks the partition's own 5% OCV. On R06 that share is 7.5 to
+11.1 ps at FF and 11.8 to 17.1 ps at SS on every input, so the top's hold
+against the model is optimistic by that much, and the flat timing check
+(section 6) holds the boundary.
+
+Two faults of ``write_timing_model`` in the installed OpenROAD are worked
+around in the view scripts.
+
+* The SDC's ``set_load`` stays in the clock-to-output arcs, and the table's
+  load is added on top. The top writes its model without it. The partition's
+  view script still keeps it, so the partition's clock-to-output arcs stay up
+  to 18.6 ps high at SS until its model SDC drops ``set_load`` the same way.
+* At the top, the earliest and latest register are picked by their whole
+  latency, the partition's own tree included, but only the part up to the
+  partition pin is written (247 ps as the latest at SS). The top's script
+  rewrites the clock-tree paths with the whole latency of
+  ``report_clock_latency -include_internal_latency``, without derates.
+
+The table below gives the largest difference between Liberty and own timing
+on copies of the R06 and R07 databases, before and after these changes. The
+figures before were measured on the views that ``make views`` wrote, with the
+check as it now stands. The partition's views after were written by a copy of
+its view script with ``set_load`` left out of the model SDC, and the top's
+views after were written on those.
+
+=============================== ================= =================
+Arc                             Before (ps)       After (ps)
+=============================== ================= =================
+Partition clock-tree paths      0.00              0.00
+Partition input checks (671)    0.00              0.00
+Partition clock-to-output, SS   18.62             0.00
+Top ``core_clk`` tree, SS       222.49            0.00
+Top input checks (2,251), SS    17.52             0.00
+Top clock-to-output, SS         24.70             0.00
+=============================== ================= =================
+
+After the changes both levels pass at SS, TT and FF. The top's ``core_clk``
+tree runs from 369.6 to 469.7 ps at SS, 284.0 to 375.1 ps at TT and 235.0 to
+321.1 ps at FF. Before, the check itself compared unlike figures in three
+places. It took the top's partition pins as registers (232 to 450 ps), it
+timed ``scan_out`` from the ``scan_mode`` input, which is an arc of its own in
+the model, and it set the output load with ``set_load``, which dropped the
+9 to 14 fF of wire on the partition's ``scan_out`` nets. The top's 17.52 ps
+on input checks comes from its old model, written on the old partition
+model, against the corrected partition model that the check now reads.
+``check-tests`` runs the partition's SS Liberty with its latest clock-tree
+path raised by 1,000 ps, which fails. That case was run by hand on the
+copies, not through make, and the LEF and SDC parts were not run again.
 
 12. Open items
 ==============

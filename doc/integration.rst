@@ -170,12 +170,13 @@ Each Liberty is written in a session with only its own corner loaded, from
 the functional SDC without the input driving cell and without case analysis,
 so the model also carries the scan arcs. The kit has one set of extraction
 rules, so the three SPEF files hold the same parasitics. ``make check-views``
-reads the views back (Lewes-RPL Project Checks, section 11). The models'
-clock-to-output arcs lie above the levels' own timing by up to 15.9 ps on the
-partition at SS, and the top's model misstates its clock-tree path arcs and
-eight ``scan_out`` ports. Until that is resolved the models are pessimistic
-for setup and optimistic for hold on those outputs, and the netlist with its
-SPEF should be used for sign-off timing.
+reads the views back (Lewes-RPL Project Checks, section 11). The top's
+model agrees with its own timing within 1 ps at every corner. The
+partition's clock-to-output arcs lie up to 18.6 ps above its own timing at SS
+until its model is written without ``set_load``. The models carry no
+derates, so a hold check at a partition input against its model lacks the
+partition's own OCV (up to 11.1 ps at FF), and the netlist with its SPEF
+should be used for sign-off timing.
 
 9. Estimates
 ============
