@@ -89,6 +89,81 @@ if {$setup_slack < $swap_margin} {
   set hold_slack  [expr {min([corner_slack ss min], [corner_slack ff min])}]
 }
 
+# A hold miss that the swap leaves, or that the routes show, is mended the
+# same way: on each failing path the cell with the most setup to spare moves
+# to the next slower flavour (SLVT to LVT, LVT to RVT), one cell a path and
+# round, and only where its setup stays above the guard.
+proc slow_flavours_on_hold_paths {max_rounds spef setup_guard} {
+  set slowed [dict create]
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set paths {}
+    foreach scene {ff ss} {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        set cells [dict create]
+        foreach pin [[$end path] pins] {
+          set cell [$pin instance]
+          if {[sta::sta_to_db_inst $cell] ne "NULL"} {
+            dict set cells [get_full_name $cell] $cell
+          }
+        }
+        lappend paths [dict values $cells]
+      }
+    }
+    set changed 0
+    foreach cells $paths {
+      set best ""
+      set best_slack $setup_guard
+      foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [drives_clock $inst]
+            || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+          continue
+        }
+        set target [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]
+        if {$target in $::tech(dont_use) || [[ord::get_db] findMaster $target] eq "NULL"} {
+          continue
+        }
+        set setup Inf
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set slack [get_property $output slack_max]
+          if {[string is double -strict $slack]} {
+            set setup [expr {min($setup, $slack)}]
+          }
+        }
+        if {$setup > $best_slack} {
+          set best $name
+          set best_slack $setup
+          set best_target $target
+        }
+      }
+      if {$best ne "" && ![dict exists $slowed $best]} {
+        dict set slowed $best [[[[block] findInst $best] getMaster] getName]
+        replace_cell $best $best_target
+        incr changed
+      }
+    }
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+    utl::info FLW 140 "round $round: [llength $paths] hold paths below 0 ps, $changed cells moved to a slower flavour"
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $slowed
+}
+
+if {$hold_slack < $hold_margin} {
+  set slowed [slow_flavours_on_hold_paths 5 $build_dir/8_route.spef [env_or ECO_HOLD_SETUP_GUARD 25]]
+  utl::info FLW 141 "[dict size $slowed] cells moved to a slower flavour for hold"
+  tee -file $report_dir/9_eco.slowed.rpt {report_corner_summary 9_eco_slowed}
+  set setup_slack [corner_slack ss max]
+  set hold_slack  [expr {min([corner_slack ss min], [corner_slack ff min])}]
+}
+
 # --------------------------------------------------------------------------
 # Routing markers
 # --------------------------------------------------------------------------
