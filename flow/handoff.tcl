@@ -18,15 +18,15 @@ read_spef $build_dir/final.spef
 # Constraints for the model
 # --------------------------------------------------------------------------
 
-# write_timing_model counts a port's driving cell into every arc, so the
-# model comes from the functional SDC without set_driving_cell. Case analysis
-# is left out too, so that the one model also carries the scan arcs that the
-# top times in shift mode.
+# write_timing_model counts a port's driving cell and load into every arc,
+# so the model comes from the functional SDC without set_driving_cell and
+# set_load. Case analysis is left out too, so that the one model also
+# carries the scan arcs that the top times in shift mode.
 set model_sdc $handoff_dir/rpl_link_model.sdc
 set stream [open $sdc_file r]
 set kept {}
 foreach line [split [read $stream] \n] {
-  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load|set_case_analysis)\M} $line]} {
     lappend kept $line
   }
 }
