@@ -5,23 +5,9 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/late_leaves.tcl
+source flow/clock_leaves.tcl
 
 load_corner_checkpoint 5_dplace 0
-
-proc sinks_of {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc iterm_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
 
 proc driven_net {inst} {
   return [[$inst getFirstOutput] getNet]
@@ -45,7 +31,7 @@ proc split_sinks {sinks max_sinks} {
   set y_min Inf
   set y_max -Inf
   foreach iterm $sinks {
-    lassign [iterm_location $iterm] x y
+    lassign [iterm_point $iterm] x y
     lappend points [list $iterm $x $y]
     set x_min [expr {min($x_min, $x)}]
     set x_max [expr {max($x_max, $x)}]
@@ -71,7 +57,7 @@ proc move_to_centre {inst sinks} {
   set x_sum 0
   set y_sum 0
   foreach iterm $sinks {
-    lassign [iterm_location $iterm] x y
+    lassign [iterm_point $iterm] x y
     incr x_sum $x
     incr y_sum $y
   }
@@ -90,7 +76,7 @@ foreach inst [[block] getInsts] {
 set clones 0
 foreach gate $gates {
   set gated_net [driven_net $gate]
-  set groups [split_sinks [sinks_of $gated_net] $max_sinks]
+  set groups [split_sinks [clock_sinks $gated_net] $max_sinks]
   set k 0
   foreach group [lrange $groups 1 end] {
     incr k
@@ -148,6 +134,17 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # --------------------------------------------------------------------------
+# Wide leaves split
+# --------------------------------------------------------------------------
+
+# The builder put the lockup latches, one at each chain's east end, on one
+# leaf with a few timer flops (113 ps of slew at TT). Leaves wider than
+# leaf_span are cut, and the others stay as built.
+set leaf_span [env_or CTS_LEAF_SPAN 50.0]
+lassign [split_wide_leaves $leaf_span 0] leaf_buffers leaf_copies
+utl::info FLW 105 "$leaf_buffers leaf buffers moved to their registers, $leaf_copies added to keep leaves within $leaf_span um"
+
+# --------------------------------------------------------------------------
 # SRAM clocks
 # --------------------------------------------------------------------------
 
@@ -160,7 +157,7 @@ proc register_leaf_buffers {} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     set clocks_flops 0
-    foreach iterm [sinks_of $net] {
+    foreach iterm [clock_sinks $net] {
       set master [[$iterm getInst] getMaster]
       if {[$master getName] in $::tech(cts_buffers)} {
         lappend nets [driven_net [$iterm getInst]]
@@ -189,7 +186,7 @@ if {[llength $leaves] == 0} {
 set halo [to_dbu 2.16]
 foreach sram $srams {
   set pin [$sram findITerm clk]
-  lassign [iterm_location $pin] pin_x pin_y
+  lassign [iterm_point $pin] pin_x pin_y
   set nearest ""
   set distance Inf
   foreach leaf $leaves {

@@ -96,7 +96,7 @@ $(BUILD)/rpl_link/scan_chains.csv: $(BUILD)/rpl_link/4_gplace.odb
 # Partition clock tree to GDS
 # --------------------------------------------------------------------------
 
-PARTITION_FLOW = flow/corners.tcl flow/late_leaves.tcl constraints/rpl_link_func.sdc $(FLOW_COMMON)
+PARTITION_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/clock_leaves.tcl constraints/rpl_link_func.sdc $(FLOW_COMMON)
 
 $(BUILD)/rpl_link/6_cts.odb: $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_dplace.odb flow/cts.tcl $(PARTITION_FLOW)
 	$(call stage,flow/cts.tcl,6_cts)
@@ -189,7 +189,7 @@ endif
 # Top clock tree to GDS
 # --------------------------------------------------------------------------
 
-TOP_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/flat_clock.tcl flow/tech_lewes_rpl.tcl constraints/lewes_rpl_func.sdc \
+TOP_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/clock_leaves.tcl flow/flat_clock.tcl flow/tech_lewes_rpl.tcl constraints/lewes_rpl_func.sdc \
            $(ABSTRACT_VIEWS) $(FLOW_COMMON)
 
 # From the tree on, the top reads its own set-up over the generated one. The
