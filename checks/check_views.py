@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# check_views.py  Hand-off views of both levels read back as a user would
+# check_views.py  Hand-off views read back as a user would
 # ==========================================================================
 
 import argparse

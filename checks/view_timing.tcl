@@ -1,5 +1,5 @@
 # ==========================================================================
-# view_timing.tcl  A level's own port and clock timing for its Liberty
+# view_timing.tcl  Own port and clock timing against Liberty
 # ==========================================================================
 
 source flow/common.tcl

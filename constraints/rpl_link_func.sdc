@@ -51,8 +51,7 @@ set outside [at_mean_arrival core_clk]
 # reference at both corners. The fabric data, sideband and scan inputs hold
 # that, less the top port buffer's early delay at FF (-60 ps). fab_valid and
 # adp_tx_ready keep 0, since their paths have no setup to pay for the
-# padding here, and the top pads them instead (Lewes-RPL Constraints,
-# section 3.2).
+# padding here, and the top pads them instead.
 
 # Fabric port
 set fabric_inputs  [get_ports {fab_valid fab_flit[*] fab_protocol[*] fab_vc[*]}]

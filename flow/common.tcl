@@ -98,7 +98,7 @@ proc read_constraints {path} {
 }
 
 # The platform's layer values, then the per-layer R and C fitted to
-# extraction (flow/layer_rc.tcl, Lewes-RPL Checks, section 7)
+# extraction
 proc set_wire_parasitics {} {
   source $::tech(set_rc_tcl)
   source flow/layer_rc.tcl

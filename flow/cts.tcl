@@ -230,9 +230,8 @@ read_constraints $sdc_file
 estimate_parasitics -placement
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
 
-# The setup margin is left for global routing to consume (Lewes-RPL
-# Constraints, section 5). The fakeram inputs ask for 50 ps of hold, which
-# takes about one buffer on each.
+# The setup margin is left for global routing to consume. The fakeram
+# inputs ask for 50 ps of hold, which takes about one buffer on each.
 set setup_margin [env_or CTS_SETUP_MARGIN 40]
 set hold_margin  [env_or HOLD_MARGIN 10]
 set slew_margin  [env_or SLEW_MARGIN 20]

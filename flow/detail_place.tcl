@@ -65,7 +65,7 @@ if {[llength $gate_pins] > 0} {
 
 # Placement estimates run short of extracted slew, so the limits carry a
 # margin until routing. The setup margin is the one that the clock tree
-# consumes (Lewes-RPL Constraints, section 5).
+# consumes.
 set setup_margin [env_or PLACE_SETUP_MARGIN 55]
 set slew_margin  [env_or SLEW_MARGIN 20]
 

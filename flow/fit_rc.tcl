@@ -1,5 +1,5 @@
 # ==========================================================================
-# fit_rc.tcl  Wire lengths and path timing for the R and C fit
+# fit_rc.tcl  Wire lengths and path timing for RC fit
 # ==========================================================================
 
 source flow/common.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff.tcl  Routed partition views for the top, one corner a session
+# handoff.tcl  Routed partition views, one corner a session
 # ==========================================================================
 
 source flow/common.tcl

@@ -14,8 +14,8 @@ WORD_MASK = (1 << 64) - 1
 EVENTS_MODULUS = 1 << 31
 COUNT_MODULUS = 16
 
-# Context write-back three cycles after the context read, as in the plan's
-# pipeline (read, rule read, decision, write-back). Any odd offset puts the
+# Context write-back three cycles after the context read (read, rule read,
+# decision, write-back). Any odd offset puts the
 # write-back in the other phase of the two-cycle frame.
 WRITE_BACK_OFFSET = 3
 
