@@ -198,8 +198,42 @@ proc unbuffered_outputs {} {
   return $ports
 }
 
+# A pin over the slew limit gets the SLVT flavour of its driver, which has
+# the same footprint and a stronger output, so no net is routed again
+proc swap_slew_drivers {spef} {
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem flavour]
+        && "${stem}SL" ni $::tech(dont_use) && [[ord::get_db] findMaster "${stem}SL"] ne "NULL"} {
+      replace_cell $name "${stem}SL"
+      incr swapped
+    }
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 142 "[dict size $drivers] drivers of pins over the slew limit, $swapped swapped to SLVT"
+}
+
 set open_ports [unbuffered_outputs]
 set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  swap_slew_drivers $build_dir/8_route.spef
+  set slew_misses [sta::max_slew_violation_count]
+  set setup_slack [corner_slack ss max]
+  set hold_slack  [expr {min([corner_slack ss min], [corner_slack ff min])}]
+}
 utl::info FLW 136 "[llength $open_ports] output ports without a buffer, $slew_misses slew limit misses"
 
 # With nothing violated the routed database passes through with only its

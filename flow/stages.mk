@@ -253,3 +253,7 @@ $(BUILD)/lewes_rpl/reports/7_groute.flat_clock: $(BUILD)/lewes_rpl/7_groute.odb 
 
 $(BUILD)/lewes_rpl/reports/final.flat_clock: $(BUILD)/lewes_rpl/final.spef flow/clock_report_lewes_rpl.tcl $(TOP_FLOW)
 	$(call top_stage,flow/clock_report_lewes_rpl.tcl,clock_final,STAGE=final)
+
+# Picture of the top's GDS with the partitions merged, below M5
+$(BUILD)/lewes_rpl/final_gds.png: $(BUILD)/lewes_rpl/final.gds flow/render_gds.py
+	$(KLAYOUT_PY) flow/render_gds.py $< $@
