@@ -138,10 +138,11 @@ clock_tree_synthesis \
 # --------------------------------------------------------------------------
 
 # The builder put the lockup latches, one at each chain's east end, on one
-# leaf with a few timer flops (113 ps of slew at TT). Leaves wider than
-# leaf_span are cut, and the others stay as built.
+# leaf with a few timer flops, 47 um across and 35 um from its buffer (83 ps
+# of slew at TT). Every leaf buffer moves to the centre of its registers,
+# and leaves wider than leaf_span are cut.
 set leaf_span [env_or CTS_LEAF_SPAN 50.0]
-lassign [split_wide_leaves $leaf_span 0] leaf_buffers leaf_copies
+lassign [split_wide_leaves $leaf_span 1] leaf_buffers leaf_copies
 utl::info FLW 105 "$leaf_buffers leaf buffers moved to their registers, $leaf_copies added to keep leaves within $leaf_span um"
 
 # --------------------------------------------------------------------------
