@@ -19,9 +19,12 @@ source flow/trunk_rc.tcl
 # --------------------------------------------------------------------------
 
 # repair_design passes over nets held by case analysis, so scan_en would
-# keep one port buffer for every scan flop and clock gate. The case is lifted
-# for this repair and set again when the SDC is read after the tree.
+# keep one port buffer for every scan flop and clock gate, and the chain ends
+# from u_link3 would cross the top unbuffered (1.95 ns of slew at a scan_out
+# port buffer). The case is lifted for this repair and set again when the
+# SDC is read after the tree.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_pins {u_link*/scan_out[*]}]
 estimate_parasitics -placement
 repair_design
 
