@@ -347,7 +347,11 @@ set setup_margin [env_or CTS_SETUP_MARGIN 40]
 set hold_margin  [env_or HOLD_MARGIN 10]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# Nets that cross the top, such as the status buses from u_link3 to the
+# register block (540 um), are repeated at least every 150 um. Left to the
+# slew estimate alone, one kept 214 ps at global routing and reached 408 ps
+# once routed on lower layers.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length 150
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
