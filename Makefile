@@ -110,7 +110,7 @@ signoff:
 	status=0; \
 	signoff run signoff/rpl_link.toml $(SIGNOFF_FLAGS) || status=1; \
 	{ $(MAKE) gds-lewes_rpl final-lewes_rpl && signoff run signoff/lewes_rpl.toml $(SIGNOFF_FLAGS); } || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 include checks/checks.mk

@@ -110,7 +110,7 @@ check-stage-margins:
 # Hand-off views read back
 # --------------------------------------------------------------------------
 
-check-views:
+check-views: views
 	$(KLAYOUT_PY) checks/check_views.py --build $(BUILD) --lyt $(TECH_KLAYOUT_TECH) --out $(CHECKS)/views
 
 # --------------------------------------------------------------------------
