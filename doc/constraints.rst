@@ -291,37 +291,45 @@ Clock-gate enables 123 / 290              2 / 24                 3 / 14
 ================== ====================== ====================== ======================
 
 The margins follow from the largest loss after the clock tree and from the
-90th percentile of the register loss before it. They are given below with
-the defaults that the stage scripts use today.
+90th percentile of the register loss before it. The stage scripts use them as
+their defaults, listed below.
 
-============ ======================= ======== ======== ==================================
-Stage        Variable                Today    Derived  Covers
-============ ======================= ======== ======== ==================================
-Placement    ``PLACE_SETUP_MARGIN``  0        55       register and port paths
-Clock tree   ``CTS_SETUP_MARGIN``    20       40       ``sts_head[3]``, 36 ps
-Global route ``GROUTE_SETUP_MARGIN`` 10       30       ``search_seq[2]``, 29 ps
-ECO          ``ECO_SETUP_MARGIN``    0        0        judged on extraction
-============ ======================= ======== ======== ==================================
+============ ======================= ======== ==================================
+Stage        Variable                Margin   Covers
+============ ======================= ======== ==================================
+Placement    ``PLACE_SETUP_MARGIN``  55       register and port paths
+Clock tree   ``CTS_SETUP_MARGIN``    40       ``sts_head[3]``, 36 ps
+Global route ``GROUTE_SETUP_MARGIN`` 30       ``search_seq[2]``, 29 ps
+ECO          ``ECO_SETUP_MARGIN``    0        judged on extraction
+============ ======================= ======== ==================================
 
 The ECO repairs on extraction, so it needs no margin of its own. Its SLVT swaps
 aim at ``ECO_SWAP_MARGIN`` (10 ps), because sign-off extracts again.
 
-With today's values the routes lose 25.5 ps to extraction, so the 10 ps margin
-leaves -15.4 ps, as R04 left -23.2 ps after losing 29.9 ps. The fitted values
-halve the loss of WNS. The largest loss of one endpoint, on the path from
-``sts_tail[2]`` to ``search_seq[2]``, stays at 29 ps, because its nets of 10 to
-16 fF carry 12 to 19% more capacitance after detailed routing than on the
-global route.
+With the platform's values the routes lost 25.5 ps to extraction, and R04
+lost 29.9 ps. The fitted values halve the loss of WNS. The largest loss of one
+endpoint, on the path from ``sts_tail[2]`` to ``search_seq[2]``, stays at 29 ps,
+because its nets of 10 to 16 fF carry 12 to 19% more capacitance after
+detailed routing than on the global route.
 
-No placement margin keeps WNS positive at the built tree. Each clock gate is
-clocked ahead of the flops it drives, so its enable loses 120 to 290 ps. The
-gate clones made before the tree also load the enable nets. The enable of
-``u_ports.g_queue[1].u_entry_gate`` drives nine ``ICGx1`` from one ``NOR2x1``
-(24 fF, 303 ps slew), and the path through it to ``u_ports.write_pointer``
-lost 124 ps. The clock-tree repair recovers these (from -211.1 to +10.2 ps in
-this build), so the placement margin is set for the register and port paths,
-whose loss comes from the tree's skew and derates. The derived margins come
-from one build and no build has run with them yet.
+Each clock gate is clocked ahead of the flops it drives, so its enable loses
+120 to 290 ps at the built tree. The gate clones made before the tree also load
+the enable nets. The enable of ``u_ports.g_queue[1].u_entry_gate`` drives nine
+``ICGx1`` from one ``NOR2x1`` (24 fF, 303 ps slew), and the path through it to
+``u_ports.write_pointer`` lost 124 ps. Placement therefore times each gate's
+clock pin 100 ps early, the median lead of the gates in the partition's closure
+build (82 ps late arrival, about 100 ps with the early derate), so that the
+enables are repaired before the tree.
+
+The closure builds ran with these margins. Their stage table is kept by
+``make check-stage-margins`` and recorded in R08 to R10. The next stage's loss
+stayed within the clock-tree margin (31 ps of 40) and the global-route margin
+(14 ps of 30), and exceeded the placement margin (104 ps of 55, since the gate
+latency covers only the median gate). No stage's repair reached its own
+margin, because the worst endpoints at each stage are paths that its moves
+cannot shorten (the walker inputs at placement and at the tree, the resend
+engine's registers after routing), so WNS went below zero before each next
+repair. These two results stand as the open item on the stage margins.
 
 6. Top clock tree
 =================

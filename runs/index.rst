@@ -25,6 +25,8 @@ R04 rpl_link  2a90b28 detailed route     -23.2    -201.4    -0.3      0        2
 R05 lewes_rpl 03bbaf2 GDS                -205.0   -205.0    -54.6     0        0     74,729
 R06 rpl_link  d9b94d9 GDS, sign-off      +7.8     0.0       +2.7      0        0     10,594
 R07 lewes_rpl 4937c7a GDS, sign-off      +44.1    0.0       -51.4     0        0     74,625
+R08 rpl_link  843964e GDS, sign-off      +6.0     0.0       +2.3      0        0     10,836
+R09 rpl_link  382f91f GDS, sign-off      +8.5     0.0       +1.0      0        0     10,804
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -39,4 +41,6 @@ Areas include the SRAMs. The top's area includes the four partitions as macros.
 * R05 Top Clock Tree, Routing and GDS at 909 ps (``r05_top_route.rst``)
 * R06 Partition Routed to GDS and First Sign-off Run (``r06_partition_signoff.rst``)
 * R07 Top Routed on the Partition Hand-off and Sign-off Run (``r07_top_signoff.rst``)
+* R08 Partition Closure Build and Sign-off Run (``r08_partition_closure.rst``)
+* R09 Partition Rebuilt from its Tree, Wide Leaves (``r09_partition_leaves.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)
