@@ -302,9 +302,14 @@ foreach bterm $open_ports {
 }
 
 # Extracted slews run past the limit where the estimate did not, so the
-# drivers are repaired with a margin
+# drivers are repaired with a margin. repair_design passes over nets held by
+# case analysis, such as scan_mode to the chain-end gates (356 ps in R10's
+# sign-off), so the mode ports' case is lifted for it and set again after.
 if {$slew_misses > 0} {
+  set mode_ports [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $mode_ports
   repair_design -slew_margin 15
+  read_constraints $sdc_file
 }
 
 repair_timing -setup -setup_margin $setup_margin
