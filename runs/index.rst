@@ -27,9 +27,14 @@ R06 rpl_link  d9b94d9 GDS, sign-off      +7.8     0.0       +2.7      0        0
 R07 lewes_rpl 4937c7a GDS, sign-off      +44.1    0.0       -51.4     0        0     74,625
 R08 rpl_link  843964e GDS, sign-off      +6.0     0.0       +2.3      0        0     10,836
 R09 rpl_link  382f91f GDS, sign-off      +8.5     0.0       +1.0      0        0     10,804
+R10 rpl_link  127eb92 GDS, sign-off      +10.9    0.0       +1.9      0        0     10,842
+R11 lewes_rpl 127eb92 GDS, sign-off      +33.8    0.0       +4.9      0        0     74,944
+R12 rpl_link  8d34cd3 ECO, sign-off PASS +10.9    0.0       +1.9      0        0     10,842
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
+R11's WNS is that of ``func``; its ``shift`` output paths miss by 454 ps (R11,
+section 3).
 
 2. Records
 ==========
@@ -43,4 +48,7 @@ Areas include the SRAMs. The top's area includes the four partitions as macros.
 * R07 Top Routed on the Partition Hand-off and Sign-off Run (``r07_top_signoff.rst``)
 * R08 Partition Closure Build and Sign-off Run (``r08_partition_closure.rst``)
 * R09 Partition Rebuilt from its Tree, Wide Leaves (``r09_partition_leaves.rst``)
+* R10 Partition of the Final make signoff (``r10_partition_final.rst``)
+* R11 Top of the Final make signoff (``r11_top_final.rst``)
+* R12 Partition ECO with the Mode Ports' Slew Repair (``r12_partition_eco.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)
