@@ -17,7 +17,9 @@ read_spef $::env(SPEF)
 
 # The Liberty model is written with the port delays, loads and derates set
 # aside and without driving cells or case analysis, so they are left out
-# here too. Commands are taken whole, since a command may span lines.
+# here too. Commands are taken whole, since a command may span lines, and a
+# block that sets case analysis (the top's partition scan_out pins) goes with
+# it.
 set stream [open $::env(SDC) r]
 set text [read $stream]
 close $stream
@@ -28,7 +30,8 @@ foreach line [split $text \n] {
   if {![info complete $command]} {
     continue
   }
-  if {![regexp {^\s*(set_input_delay|set_output_delay|set_load|set_driving_cell|set_timing_derate|set_case_analysis)\M} $command]} {
+  if {![regexp {^\s*(set_input_delay|set_output_delay|set_load|set_driving_cell|set_timing_derate)\M} $command]
+      && ![regexp {\mset_case_analysis\M} $command]} {
     append kept $command
   }
   set command ""

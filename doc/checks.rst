@@ -285,135 +285,66 @@ failure test in section 9 was run alone, with the command that
 8. Results
 ==========
 
-8.1 Final databases
--------------------
-
-The checks ran on both levels' ``final.odb`` after the sign-off runs of R06
-(partition) and R07 (top), with ``make check-scan-rpl_link check-scan-lewes_rpl
-check-xprop-rpl_link check-xprop-lewes_rpl check-slvt check-ir
-check-flat-timing``. The table lists their figures.
+The checks ran in the final ``make signoff`` (commit 127eb92) on the partition
+of R10 and the top of R11, after both sign-off runs. The table lists their
+figures.
 
 ================ ============================================== ======
 Check            Figures                                        Result
 ================ ============================================== ======
-scan, partition  8 chains of 458 or 459 flops, 3,668 scan flops pass
-scan, top        chains 0 to 7 of 1,832 or 1,836, 8 to 11 of    pass
-                 337, 337, 338 and 153, 15,837 scan flops
+scan, partition  8 chains of 458 or 459 flops, each ending on   pass
+                 its lockup latch, 3,668 scan flops
+scan, top        chains 0 to 7 of 1,832 or 1,836 through the    pass
+                 four partitions, 8 to 11 of 337, 337, 338 and
+                 153, 15,837 scan flops
 xprop            242 samples at each level, no X or Z           pass
-SLVT             3.50% partition, 0.80% top, 3.34% chip         pass
-utilization      60.2% partition, 76.4% top                     pass
-IR share         partition VDD 0.98% VSS 0.71%, top VDD 0.92%   pass
-                 VSS 0.82% (sign-off reports)
-flat timing, SS  setup -78.4 ps, hold -19.2 ps, insertion       fail
-                 507 ps, skew 89 ps
-flat timing, FF  setup +141.4 ps, hold -23.3 ps, insertion      fail
-                 343 ps, skew 80 ps
+SLVT             5.74% partition, 0.67% top, 5.39% chip         pass
+utilization      61.6% partition, 76.7% top                     pass
+IR share         partition VDD 0.40% VSS 0.39%, top VDD 0.87%   pass
+                 VSS 0.85%, sums 1.27% and 1.24%
+flat timing, SS  setup +4.5 ps, hold +23.5 ps, insertion        pass
+                 539 ps, skew 89 ps
+flat timing, FF  setup +176.1 ps, hold +4.9 ps, insertion       pass
+                 375 ps, skew 88 ps
+stage margins    partition fails (section 10), top holds every  fail
+                 margin with WNS above zero at every stage
+VIEWS_ROW
+RC_ROW
 ================ ============================================== ======
 
-Flat insertion and skew meet 595 ps and 100 ps at both corners. The setup miss
-is the raw ``core_rst_n`` into the first stage of ``u_link3``'s reset
-synchronizer under the top's maximum-delay bound, and the hold misses are the
-inputs wired straight to the partitions (``runs/n01_top_hold_skew.rst``).
+Flat insertion and skew meet 595 ps and 100 ps at both corners. The reset
+path into ``u_link3``'s synchronizer, which missed by 78 ps on R07, now meets
+its split bound, and the straight inputs meet hold with the partition's input
+budgets and the top's port buffers.
 
-8.2 Earlier databases
----------------------
+The partition's stage table is listed below (setup WNS at SS in ps).
 
-The final databases do not exist yet. The partition's ECO stage stopped with
-``FLW-0133`` (a marker net missing from the database), so its latest database
-is the routed ``8_route.odb``, and the top has reached global routing
-(``7_groute.odb``). The results on those databases are listed below, with the
-earlier runs on the top's ``5_dplace.odb`` where they differ.
+============ ========= ======== =============== ======== ============================
+Stage        WNS after Margin   Next, before    Consumed Result
+============ ========= ======== =============== ======== ============================
+placement    +9.0      55       -98.9 (tree)    107.9    margin short, WNS negative
+clock tree   +12.2     40       -20.6 (routes)  32.8     within margin, WNS negative
+global route +11.4     30       +6.5 (extract)  4.9      within margin
+ECO          +10.9     0        sign-off        .        met
+============ ========= ======== =============== ======== ============================
 
-================ ====================================================== ============================================ ======
-Check            Database                                               Figures                                      Result
-================ ====================================================== ============================================ ======
-scan, partition  ``rpl_link/8_route.odb``                               8 chains of 451 flops, 3,608 scan flops      pass
-scan, top        ``lewes_rpl/7_groute.odb``, partition ``8_route.odb``  chains 0 to 7 of 1,804, 8 to 11 of 337,      pass
-                                                                        337, 338 and 153, 15,597 scan flops
-xprop, partition RTL                                                    242 samples, no X or Z                       pass
-xprop, top       RTL                                                    242 samples, no X or Z                       pass
-SLVT, partition  ``rpl_link/8_route.odb``                               1,761 of 30,734 cells (5.73%), util. 60.35%  pass
-SLVT, top        ``lewes_rpl/7_groute.odb``                             14 of 7,319 cells (0.19%), util. 76.39%      pass
-SLVT, chip       both                                                   7,058 of 130,255 cells (5.42%)               .
-IR, partition    ``rpl_link/8_route.odb``, own estimate                 VDD 0.973%, VSS 1.096% (45.5 mW)             fail
-IR, partition    ``rpl_link/6_cts.odb`` of the rebuild, own estimate    VDD 1.027%, VSS 0.979% (47.6 mW)             fail
-IR, top          ``lewes_rpl/7_groute.odb`` of R05, own estimate        VDD 2.729%, VSS 5.729% (193.0 mW)            fail
-IR, top          ``lewes_rpl/7_groute.odb``, grid of 0725efb            VDD 1.127%, VSS 0.993% (201.0 mW)            pass
-IR, sum          partition ``6_cts.odb``, top grid of 0725efb           VDD 2.154%, VSS 1.971%                       pass
-================ ====================================================== ============================================ ======
+The top's stage table is listed below.
 
-The scan simulation of the partition takes about 50 s and that of the top
-about 70 s, almost all of it in Verilator's compile. Each RTL simulation takes
-a few seconds.
+============ ========= ======== =============== ======== ============================
+Stage        WNS after Margin   Next, before    Consumed Result
+============ ========= ======== =============== ======== ============================
+placement    +56.8     55       +26.0 (tree)    30.8     within margin
+clock tree   +31.8     40       +23.2 (routes)  8.6      within margin
+global route +27.3     30       +33.8 (extract) -6.5     within margin
+ECO          +33.8     0        sign-off        .        met
+============ ========= ======== =============== ======== ============================
 
-The IR estimates are not sign-off figures, because they rest on the default
-activity, not the workload. The rows for the rebuild come from a build of the
-top on the early abstract of the partition's rebuilt clock-tree database
-(``ABSTRACT_FROM=cts``), taken to global routing with the grid of commit
-0725efb.
-
-On the grid of R05 the top's ``VSS`` figure came from the M1 and M2 rail at
-y = 32.4 um, the top rail of the south strip. It lies exactly on the 2.16 um cut
-of the rows below the partitions, and the grid's halo around each partition was
-also 2.16 um, so every M5 strap in the strip ended at the rail below it
-(y = 31.86 um). The rail was then fed only in the channels and the column, and
-its drop reached 269 mV at the west edge of the rebuild's placement. The rails along the south and north
-cuts of the table SRAMs had the same fault, which showed once a repair buffer
-was placed on one (12.7 mV at x = 335.4 um). With halos of 1.08 um on those
-sides the M5 straps reach the rails. The ``VDD`` figure was set by the
-partitions. With M7 straps every 10.8 um, the midpoint of a partition strap lay
-up to 5.4 um from its nearest M7 crossing, and M8 and M9 every 21.6 um fed each
-M7 strap only every 21.6 um.
-
-The top's estimate for each part of the fix is listed below. Every figure is
-from the rebuild's top (201 mW, partitions at 47.6 mW), with the grid regenerated
-on the placed or global-routed database named.
-
-========================================================= ================ ======= =======
-Grid                                                      Database         VDD %   VSS %
-========================================================= ================ ======= =======
-R05 grid                                                  ``5_dplace.odb`` 2.886   38.43
-partition south halo 1.08 um                              ``5_dplace.odb`` 2.88    2.74
-M7 every 5.4 um                                           ``5_dplace.odb`` 2.03    38.36
-M8 and M9 every 10.8 um                                   ``5_dplace.odb`` 2.01    38.35
-south halo, M7, M8 and M9 together                        ``5_dplace.odb`` 1.127   0.993
-south halo, M7, M8 and M9 together                        ``7_groute.odb`` 1.127   1.814
-the same and the table SRAMs' halos (0725efb)             ``7_groute.odb`` 1.127   0.993
-========================================================= ================ ======= =======
-
-With the present grid the worst points are the partitions' pins (7.9 mV on
-``VDD`` and 7.0 mV on ``VSS`` at ``u_link1``). No cell of the top's own drops
-more than 4.8 mV (0.69%), which is the context SRAM.
-
-The partition's estimate on the rebuild's ``6_cts.odb`` is 1.027% on ``VDD``
-and 0.979% on ``VSS``, so both rails sit at its 1.0% share. Its worst cells are
-the clock buffers beside the metadata store, at x = 71 um. The same database
-with the partition's M5 straps every 2.7 um instead of 5.4 um reads 0.44% and
-0.49%, and with M5 and M6 every 2.7 um 0.41% and 0.39%.
-
-The flat check has not run on the top, because the rebuild has not reached
-the top's final database. It was brought up on the partition alone, on the
-hand-off views of the partition rebuild whose sources are those of commit
-4b2d35c (``build/rpl_link/handoff/final.v``, ``rpl_link_ss.spef`` and
-``rpl_link_ff.spef``). The figures below come from the script as first
-committed with this section.
-
-====== ========= ========= ======== ======== ========= ======= ======
-Corner Setup WNS Setup TNS Hold WNS Hold TNS Insertion Skew    Result
-====== ========= ========= ======== ======== ========= ======= ======
-SS     7.8 ps    0.0 ps    12.0 ps  0.0 ps   260.6 ps  49.5 ps pass
-FF     88.7 ps   0.0 ps    3.4 ps   0.0 ps   163.7 ps  35.5 ps pass
-====== ========= ========= ======== ======== ========= ======= ======
-
-All 3,673 ``core_clk`` register clock pins (3,668 flops and 5 SRAMs) have an
-arrival, every loaded driver has parasitics, and ``check_setup`` finds nothing.
-The latest pin at both corners is ``u_timer.g_slot[63].slot_seq[0]`` and the
-earliest ``nak_map[15]``. The figures agree with the flow's own report of the
-ECO stage (setup 7.8 ps, insertion 260.6 ps, skew 49.5 ps), except FF hold,
-which the flow gives as 2.7 ps at the same endpoint (``link_window[1]`` from
-the input ``cfg_window[1]``). The flow times both corners in one session, so its
-port budgets refer to a register chosen at both corners, and here at FF alone.
-Both corners take about 40 s and 0.7 GB on the partition alone.
+At the partition the placement margin proved short: the clock gates' latency
+at placement covers the median gate, and the tree took 107.9 ps, so the margin
+that this run needs is 110 ps. No repair at the partition reached its own
+margin, since the worst endpoints at each stage are paths that its moves
+cannot shorten, and WNS went below zero before the next repair twice. At the
+top every margin held.
 
 9. Failure tests
 ================

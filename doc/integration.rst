@@ -25,8 +25,8 @@ The outlines are given below. The top is a 4:1 rectangle.
 ========= ====================== =========================== ======================
 Level     Die (um)               Run                          Closure build
 ========= ====================== =========================== ======================
-top       651.804 x 163.080      R07                          ``TOP_OUTLINE``
-partition 146.988 x 123.120      R06                          144.828 x 120.960
+top       651.804 x 163.080      R07                          651.804 x 163.080 (R11)
+partition 146.988 x 123.120      R06                          146.988 x 123.120 (R12)
 ========= ====================== =========================== ======================
 
 Pins on the north and south edges are on M5, and pins on the west and east
@@ -54,8 +54,8 @@ because their drops add. The shares and the sign-off figures are listed below.
 ========= ====== ============================ ============================
 Level     Share  Sign-off drop (R06, R07)     Closure build
 ========= ====== ============================ ============================
-partition 1.0%   VDD 0.98%, VSS 0.71%         ``IR_PARTITION``
-top       2.0%   VDD 0.92%, VSS 0.82%         ``IR_TOP``
+partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.40%, VSS 0.39% (R12)
+top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R11)
 ========= ====== ============================ ============================
 
 The drops assume 3.0 mW per 64x256 SRAM, 1.2 mW per 256x32, 2.5 mW for the
@@ -84,8 +84,10 @@ FF     104.7         146.0         41.3
 ====== ============= ============= ==========
 
 Across both levels, flat, with the 5% late derate, R07 gives 507 ps insertion
-and 89 ps skew at SS. The top's TT and FF figures have not been measured
-(``TOP_CLOCK_TT``, ``TOP_CLOCK_FF``).
+and 89 ps skew at SS. In R11 the mean arrival at the top's own ``core_clk``
+registers is 447 ps at SS, 341 ps at TT and 280 ps at FF, with 40 ps of skew
+at SS, and the flat figures are those of the Lewes-RPL Project Checks,
+section 8.
 
 5. Port budgets
 ===============
