@@ -308,8 +308,13 @@ flat timing, FF  setup +176.1 ps, hold +4.9 ps, insertion       pass
                  375 ps, skew 88 ps
 stage margins    partition fails (section 10), top holds every  fail
                  margin with WNS above zero at every stage
-VIEWS_ROW
-RC_ROW
+views            LEF, Liberty and SDC agree with GDS and own     pass
+                 timing to 0.00 ps, with the check's case
+                 analysis fix made after 127eb92
+R and C, part.   global route C 0.993, delay -3.9% to +1.0%;    fail
+                 placement C 0.931, delay -9.3% to +3.8%
+R and C, top     crashed in its reference step (JSON decode)    fail
+trunk R and C    R 0.909, C 0.969 of the extracted              pass
 ================ ============================================== ======
 
 Flat insertion and skew meet 595 ps and 100 ps at both corners. The reset
@@ -532,25 +537,16 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The Liberty models' clock-to-output does not match the levels' own timing
-  (section 11). It is pessimistic for setup at the next level and optimistic
-  for hold there.
-* The two flat lines of ``check-tests`` have not run on the top's final
-  database. The factor of 50 on the net to ``u_link2/core_clk`` is a first
-  choice and must be seen to push that copy past the skew limit.
-* ``flow/layer_rc.tcl`` is not sourced by the flow yet, so the stages still
-  estimate with the platform's values.
-* The partition's estimate exceeds its 1.0% share (``VDD`` 1.027% on
-  ``6_cts.odb``, ``VSS`` 1.096% on the earlier ``8_route.odb``). M5 straps every
-  2.7 um in the partition would bring both rails to about 0.5%.
+* The stage margins fail at the partition (section 8): the placement margin
+  proved short (107.9 ps taken of 55 ps), and no repair reached its own margin.
+* The partition's placement-estimate capacitance is 0.931 of the extracted on
+  R10, beyond 5%. ``flow/layer_rc.tcl`` was fitted on an earlier build and was
+  not fitted again on R10.
+* The R and C check crashed at the top on R11 (a JSON decode error in its
+  reference step), so the top's correlation was not measured.
+* The ``check-tests`` cases were not run on the final databases in this run.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
-* ``signoff run --only ir`` needs the final database (``build/lewes_rpl/final.odb``)
-  and was not run on the global-routed one.
-* The V6, V7 and V8 arrays of the denser straps keep the cut pitches of the
-  earlier grid, but no DRC deck has run on them yet.
 * Verilator has two states, so the scan simulation cannot show an X. A floating
   scan input reads as 0 and fails the pattern compare.
 * The reset check runs on RTL, not on the netlists.
-* ``make signoff`` runs the sign-off command only. ``make checks`` must be run
-  after it.

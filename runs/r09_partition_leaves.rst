@@ -2,9 +2,9 @@
 .. r09_partition_leaves.rst  Partition rebuilt from its tree, leaves cut
 .. ==========================================================================
 
-===============================================
+================================================
 R09 Partition Rebuilt from its Tree, Wide Leaves
-===============================================
+================================================
 
 1. Run
 ======

@@ -7,73 +7,86 @@ ASAP7 for 1.1 GHz at the SS corner (0.63 V, 100 C). Four replay partitions
 acknowledges it, and resend it on a nak or a timeout, by go-back-N or
 selectively. The top level (`lewes_rpl`) holds the rule walker that serves retry
 events from all four links, and the register port that loads its rule and
-context tables. The design has 22 SRAMs and about 100,000 synthesized cells.
+context tables. The design has 22 SRAMs and about 101,700 synthesized cells
+(four partitions of 24,224 and a top of 4,798 in the first synthesis, against
+the early estimate of 111,000). The top's planned size is its first synthesis,
+because its own logic is only the walker, the register port and block, the
+reset synchronizers and the scan threading, and nothing was added to reach the
+early estimate of 15,000.
 
-![Placed replay partition](runs/r02_rpl_link_dplace.png)
+![Top with the four partitions merged, below M5](runs/r11_lewes_rpl_gds.png)
 
-The picture shows the placed partition: four replay buffer banks in two stacks
-facing a central spine, the metadata store in the spine, fabric pins on the north
-edge and adapter and walker pins on the south edge.
+The picture shows the top's GDS with the partitions' layouts merged, drawn
+below M5: the four partitions in a row, each with its four replay-buffer banks
+and metadata store, the table column between `u_link1` and `u_link2`, the
+north strip of fabric port buffers and the south strip with the walker,
+register block and adapter port buffers.
 
 ## Status
 
-The RTL is frozen at commit 0e5b40d. Later RTL changes need a reason from a
-report, a review finding or a failing test.
+The design is **not signed off**. The final `make signoff` (R10, R11) ran at
+commit 127eb92 on a build folder that started empty at 89c3c38, with three
+stages run again behind flow fixes found on the way (R08 to R10).
 
-The partition is routed to GDS with its hand-off views and has had a full
-`signoff run` (R06, RTL 0e5b40d, flow d9b94d9). The verdict is SIGNOFF OPEN:
-27 checks pass, among them slack (+7.8 ps setup, +2.7 ps hold), clocks, drc,
-lvs, ir and mutants, and one is open. Electrical finds three pins over the
-0.32 ns slew limit and the eight `scan_out` ports without a buffer, because the
-chains are stitched after the port buffers are placed. The ECO stage now
-repairs both, but its incremental reroute stopped on a pin without access point
-(`DRT-1231`), and its corrected form has not yet run on the final database.
+The partition signs off: **SIGNOFF PASS** in R12, on the routed database of
+the final run with the ECO stage run again after one fix. In the final run
+itself (R10) it failed electrical on two pins of the `scan_mode` net, which the
+ECO's slew repair passed over because case analysis holds the net. The ECO
+now lifts that case analysis (8d34cd3), and R12 is that ECO on R10's routed
+database.
 
-The top is routed to GDS on the partition's routed hand-off, with the partition
-GDS merged in, and has had a full `signoff run` (R07, flow 4937c7a). Its
-verdict is SIGNOFF FAIL on drc alone: ten M6 and M7 width markers where the
-clock trunk's rule draws twice the minimum width, which the kit forbids. They
-stand in `signoff/pending` with their cause, like the other open items. Setup,
-lvs, routing, ir, power, gatesim,
-structure, crossings and mutants pass. Open are hold on the inputs wired
-straight to the partitions (-51.4 ps at FF), whose cause and fix are in
-`runs/n01_top_hold_skew.rst`, three slew pins, the clock slew of 15 walker
-registers at TT, the 2,280 ports that reach partition pins without a top buffer,
-the rewired partition scan pins in equiv and rtl (a limit of the sign-off
-command's `[[inserted]]`, with the scan shift simulation standing in), and
-levels, which waits for the partition's PASS. The project's flat timing across
-both levels measures 507 ps insertion and 89 ps skew at SS, and fails on the
-same hold and on the raw reset into one partition's synchronizer.
+The top (R11) has SIGNOFF FAIL. In `func` it meets setup (+33.8 ps) and hold
+(+4.9 ps at FF), and clocks, electrical, drc, lvs, ir, equiv, rtl and mutants
+pass. Two items remain open:
 
-Open items stand in `signoff/pending`: the partition's electrical items, the
-top's items named there, and the locked planned cell counts of both levels,
-which are twice the requirements' estimates.
+* In `shift`, the eight chains that pass through the partitions leave
+  `u_link3` from the partition's own lockup latch on the falling edge, and the
+  path to the top's `scan_out` ports misses its 45% output budget by 454 ps at
+  SS. A rising-edge stage on the top's side of `u_link3` would fix it, and
+  adds one shift cycle to those chains. It has not been built.
+* levels fails, because the top was judged against R10's partition run, and
+  not against R12's views.
 
-The table gives each target against the latest measured figure and the run that
+The project's checks of the final run (`make checks`) are given in
+Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and crashed at the top, and the view check failed on its own handling of the top's case analysis. With that fixed (commit after 127eb92) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
+
+`signoff/pending` is empty: every row that stood there has nothing failing
+under it, and no miss remains that the requirements let stand. The RTL was
+frozen at 0e5b40d. Its one later change writes the context write-back's
+constant last-valid bit in `rtl/rule_walker.sv`, because equiv and rtl failed
+on the SRAM input that synthesis tied high (R07).
+
+## Targets
+
+Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their typical-only
 abstract views and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition cells | about 24,000 | 23,665 (synthesis), 22,014 placed without fill and taps | [R06](runs/r06_partition_signoff.rst) | 0e5b40d |
-| Top's own cells | about 15,000 | 4,798 (synthesis), not met | [R01](runs/r01_trial_synthesis.rst) | 2a90b28 |
-| Partition setup WNS at SS, placed | -45 ps or better (5% of 909 ps) | -14.7 ps | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| Partition setup and hold, sign-off | 0 ps or better | +7.8 ps, +2.7 ps | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| Top setup and hold, sign-off | 0 ps or better | setup passes, hold -51.4 ps (FF) on straight inputs, open | [R07](runs/r07_top_signoff.rst) | 4937c7a |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 507 ps, 89 ps at SS | [R07](runs/r07_top_signoff.rst), `make check-flat-timing` | 4937c7a |
-| Static IR drop, top | 2% | VDD 0.92%, VSS 0.82% (sign-off) | [R07](runs/r07_top_signoff.rst) | 4937c7a |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` | 9c93d90 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` | 9c93d90 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff run` of R06 | 9c93d90 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run --only mutants` | 9c93d90 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | `signoff run --only coverage` | 9c93d90 |
-| Partition utilization | 54% at floorplan | 54% at floorplan, 60.5% routed | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| Top aspect | 4:1 | 4.00 (652.7 x 163.1 um) | [R03](runs/r03_top_placement.rst) | 2a90b28 |
-| SLVT share, partition | at most 28% | 3.4% of cells, fill included, after the ECO swap | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| Partition clock latency, skew | 595 ps, 100 ps | 214 ps, 45 ps (sign-off) | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| Static IR drop, partition | 1% | VDD 0.98%, VSS 0.71% (sign-off) | [R06](runs/r06_partition_signoff.rst) | d9b94d9 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | fitted values pass (-1.8% to +6.0%, capacitance 0.974 to 1.018); the flow does not use them yet | `make check-rc-fit`, doc/checks.rst | d4153be |
-| Stage setup margins | each consumed by the next stage | derived (placement 55, clock tree 40, global route 30 ps); not yet in the flow | doc/constraints.rst | d4153be |
+| Partition sign-off | SIGNOFF PASS | PASS (27 checks) | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Top sign-off | SIGNOFF PASS | FAIL: shift output -454 ps, levels | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Partition setup and hold, sign-off | 0 ps or better | +10.9 ps (SS), +1.9 ps (FF) | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Top setup and hold, sign-off, func | 0 ps or better | +33.8 ps (SS), +4.9 ps (FF) | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Top setup, sign-off, shift | 0 ps or better | -454 ps at SS on 8 scan_out ports, not met | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 539 ps, 89 ps at SS; 375 ps, 88 ps at FF (flat setup +4.5 ps, hold +23.5 ps SS and +4.9 ps FF) | `make check-flat-timing` of R11 | 127eb92 |
+| Clock slew at TT, register pins | 60 ps | 27.5 ps (partition), 14.9 ps (top) | [R12](runs/r12_partition_eco.rst), [R11](runs/r11_top_final.rst) | 8d34cd3, 127eb92 |
+| Static IR drop, partition | 1% | VDD 0.40%, VSS 0.39% | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Static IR drop, both levels | 3% per rail | VDD 1.27%, VSS 1.24% | `make check-ir` of R10 and R11 | 127eb92 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R11](runs/r11_top_final.rst) | 127eb92 |
+| SLVT share | at most 28% | 5.7% (partition), 0.7% (top), 5.4% (chip) | `make check-slvt` of R10 and R11 | 127eb92 |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` | 127eb92 |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` | 127eb92 |
+| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
+| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R11](runs/r11_top_final.rst) | 127eb92 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R11, R12 | 127eb92 |
+| Scan chains | every chain shifts | 8 partition chains, 12 top chains pass | `make check-scan-*` of R10 and R11 | 127eb92 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | partition: global-route estimates pass (C 0.993, path delay -3.9% to +1.0%), placement estimates fail on capacitance (0.931 of the extracted, delays -9.3% to +3.8%); top: not measured, the check crashed (JSONDecodeError in its reference step); trunk R 0.909, C 0.969 | `make check-rc-fit` of R10 and R11 | 127eb92 |
+| Stage setup margins | each consumed by the next stage, WNS never negative | not met: losses within the tree (31 of 40 ps) and route (14 of 30 ps) margins, placement's 104 ps beyond 55; no stage's repair reached its margin | `make check-stage-margins`, [R10](runs/r10_partition_final.rst) | 127eb92 |
 
 ## Layout of the repository
 
@@ -82,39 +95,66 @@ abstract views and are estimates.
 | `rtl/` | SystemVerilog, one module a file, with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | the self-checking top-level testbench and the behavioural models of the four fakeram macros |
 | `model/` | the Murphi models of the link protocol and the walker pipeline, and the Python reference model |
-| `tests/` | tests of the reference model |
+| `tests/` | tests of the reference model and the broken inputs of the project's checks |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | technology set-up generator, Yosys and OpenROAD scripts, one a stage, and the floorplan check |
-| `designs/`, `signoff/` | the design files and the sign-off configurations of both levels, with the locked limits |
-| `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), constraints, models, plan review, test plan |
-| `runs/` | the run table and a record of each run that decided something |
+| `checks/` | the project's own checks beyond the sign-off command |
+| `designs/`, `signoff/` | the design files and the sign-off configurations of both levels, with the locked limits and the pending list |
+| `doc/` | specification (`plan.rst`), interface and registers, constraints, checks, integration notes, models, plan review, test plan |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 
 ## Tools
 
 The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, KLayout with its Python module, Python 3 with pytest, the Debian
-package `rumur` for `make model`, the ASAP7 platform of OpenROAD-flow-scripts in
+Icarus Verilog, KLayout with its Python module, ImageMagick only for the run
+records' pictures, Python 3 with pytest, the Debian package `rumur` for
+`make model`, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the
-project's sign-off.
+project's sign-off. Where the sign-off command cannot describe what scan
+insertion changed at the top (`[[inserted]]` takes only ports), the item stays in
+`signoff/pending` with a reason that starts with `tool:`, and the scan shift
+simulation (`make check-scan-lewes_rpl`) stands in.
 
 ## Use
 
-The test command is `bash .ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the reference model's tests, the partition's flow through global
-placement, `signoff run --early` on the partition's placed database and on the
-top's synthesized netlist, and the floorplan and scan check.
+The test command is `bash .ci/run`. It runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the reference model's tests,
+the partition's flow through global placement with `signoff run --early` on it,
+the top's synthesis with `signoff run --early`, the top placed on an early
+abstract of the partition, and the floorplan check of both levels.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlists of both levels in `build/<level>/synth.v` |
 | `make dplace-rpl_link` | the partition through detailed placement |
-| `make dplace-lewes_rpl` | the top through detailed placement, on the partition's abstract |
-| `make handoff-rpl_link` | the partition routed, its ECO, GDS and hand-off views (about two hours at 8 threads) |
-| `make final-lewes_rpl gds-lewes_rpl` | the top routed to GDS on the partition's hand-off (about an hour) |
-| `make signoff` | `signoff run` of both levels, partition first, then the project's own checks |
-| `make checks` | scan shift, four-state reset, SLVT, IR share and flat timing checks on the final databases |
+| `make handoff-rpl_link` | the partition routed, its ECO, GDS and hand-off views (about 70 minutes at 8 threads) |
+| `make final-lewes_rpl gds-lewes_rpl` | the top routed to GDS on the partition's hand-off (about 40 minutes) |
+| `make views` | the hand-off views of both levels: GDS (the top's with the partitions merged), LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | everything above from an empty `build/`, `signoff run --record` of the partition and then the top, and `make checks` |
+| `make checks` | scan shift, four-state reset, SLVT, IR share, flat timing, stage margins, views, wire R and C, trunk R and C |
 | `make check-tests` | each own check run on a broken input, where it must fail |
+| `make rc-fit`, `make trunk-fit` | fit the wire and trunk R and C again from a routed build |
 | `make model` | both Murphi models (outside CI, about four minutes) |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
+
+## Release 1.0
+
+Release 1.0 rests on the `make signoff` of commit 127eb92 (tag `v1.0`, runs
+R10 and R11) and the partition ECO of R12 (8d34cd3). The design is not signed
+off. `signoff run --release` gives SIGNOFF PASS for the partition on R12's
+database (28 checks), and SIGNOFF FAIL for the top on R11's, on the shift
+output paths, levels, and the pending rows of that commit, which nothing failed
+under and which are removed since.
+
+The state of each target is given in the targets table above. Open at 1.0:
+
+* the top's shift output from `u_link3`'s lockup latch (-454 ps at SS);
+* the top's levels check, until the top is judged against a passing partition
+  run;
+* the partition's stage margins (placement loss 108 ps against 55 ps, WNS
+  below zero before two repairs);
+* the partition's placement-estimate capacitance (6.9% low against 5%).
+
+The hand-off views are built by `make views` and are not committed.
