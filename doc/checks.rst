@@ -313,7 +313,8 @@ views            LEF, Liberty and SDC agree with GDS and own     pass
                  analysis fix made after 127eb92
 R and C, part.   global route C 0.993, delay -3.9% to +1.0%;    fail
                  placement C 0.931, delay -9.3% to +3.8%
-R and C, top     crashed in its reference step (JSON decode)    fail
+R and C, top     global route C 1.156, delay -3.3% to +2.3%;    fail
+                 placement C 1.203, delay +7.9% to +21.1%
 trunk R and C    R 0.909, C 0.969 of the extracted              pass
 ================ ============================================== ======
 
@@ -542,8 +543,12 @@ copies, not through make, and the LEF and SDC parts were not run again.
 * The partition's placement-estimate capacitance is 0.931 of the extracted on
   R10, beyond 5%. ``flow/layer_rc.tcl`` was fitted on an earlier build and was
   not fitted again on R10.
-* The R and C check crashed at the top on R11 (a JSON decode error in its
-  reference step), so the top's correlation was not measured.
+* At the top (R11) the layer values fitted on the partition put 15.6% too much
+  capacitance on the global-route estimate and 20.3% on the placement
+  estimate, whose path delays run up to 21.1% high. The top routes on M6 and
+  M7, which the partition's fit had no wire on. The check first crashed on
+  OpenSTA's unrelated-clock warning inside its JSON report, and read R11 once
+  that line was taken out.
 * The ``check-tests`` cases were not run on the final databases in this run.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.

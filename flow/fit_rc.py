@@ -115,9 +115,18 @@ def path_record(check):
             "data": (check["data_arrival_time"] - source[0]["arrival"]) * 1e12}
 
 
+# At the top, OpenSTA writes its warning that core_clk and reg_clk share no
+# period into the JSON path report; that line alone is taken out
+UNRELATED_CLOCKS = re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.\n", re.M)
+
+
+def report_text(path):
+    return UNRELATED_CLOCKS.sub("", need_file(path, "path report").read_text())
+
+
 def worst_paths(path):
     """The view's worst setup paths, one per endpoint, worst first."""
-    checks = json.loads(need_file(path, "path report").read_text())["checks"]
+    checks = json.loads(report_text(path))["checks"]
     paths = {}
     for check in checks:
         record = path_record(check)
@@ -131,7 +140,7 @@ def worst_paths(path):
 
 def pair_paths(path):
     """The worst path of each start and end pair, in the order asked."""
-    text = need_file(path, "path report").read_text()
+    text = report_text(path)
     records = []
     for block in re.split(r"^# .*$", text, flags=re.M)[1:]:
         checks = json.loads(block)["checks"]

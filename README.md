@@ -48,7 +48,7 @@ pass. Two items remain open:
   not against R12's views.
 
 The project's checks of the final run (`make checks`) are given in
-Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and crashed at the top, and the view check failed on its own handling of the top's case analysis. With that fixed (commit after 127eb92) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
+Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and on the top's capacitance (the layer values were fitted on the partition), and the view check failed on its own handling of the top's case analysis. With that fixed (commit after 127eb92) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
 
 `signoff/pending` is empty: every row that stood there has nothing failing
 under it, and no miss remains that the requirements let stand. The RTL was
@@ -85,7 +85,7 @@ abstract views and are estimates.
 | Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R11](runs/r11_top_final.rst) | 127eb92 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R11, R12 | 127eb92 |
 | Scan chains | every chain shifts | 8 partition chains, 12 top chains pass | `make check-scan-*` of R10 and R11 | 127eb92 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | partition: global-route estimates pass (C 0.993, path delay -3.9% to +1.0%), placement estimates fail on capacitance (0.931 of the extracted, delays -9.3% to +3.8%); top: not measured, the check crashed (JSONDecodeError in its reference step); trunk R 0.909, C 0.969 | `make check-rc-fit` of R10 and R11 | 127eb92 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | partition: global-route estimates pass (C 0.993, path delay -3.9% to +1.0%), placement estimates fail on capacitance (0.931 of the extracted, delays -9.3% to +3.8%); top: global-route delays pass (-3.3% to +2.3%) but capacitance is 1.156 of the extracted, placement 1.203 with delays to +21.1%; trunk R 0.909, C 0.969 | `make check-rc-fit` of R10 and R11 | 127eb92 |
 | Stage setup margins | each consumed by the next stage, WNS never negative | not met: losses within the tree (31 of 40 ps) and route (14 of 30 ps) margins, placement's 104 ps beyond 55; no stage's repair reached its margin | `make check-stage-margins`, [R10](runs/r10_partition_final.rst) | 127eb92 |
 
 ## Layout of the repository
@@ -155,6 +155,8 @@ The state of each target is given in the targets table above. Open at 1.0:
   run;
 * the partition's stage margins (placement loss 108 ps against 55 ps, WNS
   below zero before two repairs);
-* the partition's placement-estimate capacitance (6.9% low against 5%).
+* the wire R and C: the partition's placement-estimate capacitance (6.9% low)
+  and the top's estimates (15.6% high at global route, 20.3% at placement),
+  against 5%.
 
 The hand-off views are built by `make views` and are not committed.
