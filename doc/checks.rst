@@ -310,7 +310,7 @@ stage margins    partition fails (section 10), top holds every  fail
                  margin with WNS above zero at every stage
 views            LEF, Liberty and SDC agree with GDS and own     pass
                  timing to 0.00 ps, with the check's case
-                 analysis fix made after 127eb92
+                 analysis fix of f031f7f
 R and C, part.   global route C 0.993, delay -3.9% to +1.0%;    fail
                  placement C 0.931, delay -9.3% to +3.8%
 R and C, top     global route C 1.156, delay -3.3% to +2.3%;    fail

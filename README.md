@@ -48,7 +48,7 @@ pass. Two items remain open:
   not against R12's views.
 
 The project's checks of the final run (`make checks`) are given in
-Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and on the top's capacitance (the layer values were fitted on the partition), and the view check failed on its own handling of the top's case analysis. With that fixed (commit after 127eb92) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
+Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and on the top's capacitance (the layer values were fitted on the partition), and the view check failed on its own handling of the top's case analysis. With that fixed (f031f7f) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
 
 `signoff/pending` is empty: every row that stood there has nothing failing
 under it, and no miss remains that the requirements let stand. The RTL was
