@@ -71,8 +71,9 @@ check-flat-timing:
 # Wire R and C estimates against extraction
 # --------------------------------------------------------------------------
 
-# Estimates on the partition's global-routed database, extraction of its
-# routed one. rc-fit rewrites flow/layer_rc.tcl, check-rc-fit judges it.
+# Estimates on each level's global-routed database, extraction of its
+# routed one. rc-fit rewrites flow/layer_rc.tcl (partition) and
+# flow/layer_rc_lewes_rpl.tcl (top), check-rc-fit judges them.
 RC_INPUTS = --groute-db $(BUILD)/rpl_link/7_groute.odb --route-db $(BUILD)/rpl_link/8_route.odb \
             --spef $(BUILD)/rpl_link/8_route.spef --tech $(BUILD)/tech/tech.tcl --threads $(NUM_THREADS)
 RC_INPUTS_TOP = --level lewes_rpl --groute-db $(BUILD)/lewes_rpl/7_groute.odb \
@@ -81,10 +82,11 @@ RC_INPUTS_TOP = --level lewes_rpl --groute-db $(BUILD)/lewes_rpl/7_groute.odb \
 
 rc-fit:
 	$(PYTHON) flow/fit_rc.py fit $(RC_INPUTS) --rc flow/layer_rc.tcl --out $(CHECKS)/rc_fit
+	$(PYTHON) flow/fit_rc.py fit $(RC_INPUTS_TOP) --rc flow/layer_rc_lewes_rpl.tcl --out $(CHECKS)/rc_fit_top
 
 check-rc-fit:
 	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS) --out $(CHECKS)/rc_check
-	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS_TOP) --out $(CHECKS)/rc_check_top
+	$(PYTHON) flow/fit_rc.py check $(RC_INPUTS_TOP) --rc flow/layer_rc_lewes_rpl.tcl --out $(CHECKS)/rc_check_top
 
 # The top's clock trunk against its extraction. trunk-fit rewrites
 # flow/trunk_rc.tcl, check-trunk judges it.

@@ -148,8 +148,11 @@ chains of 458 or 459 flops on its own ``scan_in`` and ``scan_out`` pins. Every
 partition chain ends on a lockup latch (``DLLx1``, transparent while
 ``core_clk`` is low, clocked by the partition's ``core_clk``) ahead of the
 ``scan_out`` port buffer, so the next chain segment may be clocked late by up
-to half a period. Where the top joins chains across clock branches it inserts
-lockup latches of its own.
+to half a period. The top joins the partition segments on the RTL's wiring
+and ends chains 0 to 7 on a rising-edge scan flop of its own tree beside
+``u_link3`` (``scan_stage_k``), so that the path to the ``scan_out`` port
+starts at a rising edge; a chain of the top is one flop longer than its four
+segments.
 
 8. Hand-off views
 =================

@@ -278,16 +278,21 @@ next partition captures it half a cycle later, whatever the skew between the two
 partitions' trees.
 
 The top threads chain k through ``u_link0`` to ``u_link3`` on the RTL's own
-wiring and adds no latch. It gates the output of ``u_link3`` with
-``scan_mode`` again, because the partition's timing model leaves out its own
-gate. The top's own flops form chains 8 to 11, with no chain changing clock.
-The chains of the frozen netlist are listed below. The lockup latches add no
-shift cycle.
+wiring and adds no latch. The last latch, in ``u_link3``, passes its bit on at
+the falling edge, which leaves half a shift cycle for the 600 um to the
+top's west-edge ``scan_out`` ports. A rising-edge scan flop of the top's own
+tree (``scan_stage_k``, ``SDFHx1``) therefore takes the bit beside
+``u_link3``, so that the port path starts at a rising edge; it adds one shift
+cycle and one inversion to chains 0 to 7. The top gates the stage's output
+with ``scan_mode``, so that ``scan_out`` is 0 in the functional mode. The
+top's own flops form chains 8 to 11, with no chain changing clock. The chains
+of the frozen netlist are listed below. The lockup latches add no shift cycle.
 
 ========== ============ ============================================
 Chains     Clock        Flops
 ========== ============ ============================================
-0 to 7     ``core_clk`` 458 or 459 a partition, 1,832 or 1,836 in all
+0 to 7     ``core_clk`` 458 or 459 a partition and the top's stage,
+                        1,833 or 1,837 in all
 8 to 10    ``core_clk`` 337, 337 and 338
 11         ``reg_clk``  153
 ========== ============ ============================================

@@ -533,10 +533,10 @@ def check_scan(level, block, chains, target, failures):
                 break
         else:
             last = rows[-1]
-            flops = [row for row in rows if row["kind"] == "flop"]
-            if flops:
-                failures.check(not flops[-1]["instance"].endswith("stage1"),
-                               f"{where} ends on synchronizer {flops[-1]['instance']}")
+            chain_flops = [row for row in rows if row["kind"] == "flop"]
+            if chain_flops:
+                failures.check(not chain_flops[-1]["instance"].endswith("stage1"),
+                               f"{where} ends on synchronizer {chain_flops[-1]['instance']}")
             kind, item = next_in_chain(net, failures, f"{where} after {last['instance']}")
             if kind == "pin" and item.getInst().getName().startswith("scan_out_gate_"):
                 gate = item.getInst()
@@ -548,7 +548,8 @@ def check_scan(level, block, chains, target, failures):
                 failures.check(False, f"{where} does not end on a gate to scan_out[{k}]")
         kinds = [row["kind"] for row in rows]
         if level == "lewes_rpl" and k < target["partition_chains"]:
-            failures.check(kinds == ["partition"] * 4, f"{where}: not threaded through the four partitions in turn")
+            failures.check(kinds == ["partition"] * 4 + ["flop"] and rows[-1]["instance"] == f"scan_stage_{k}",
+                           f"{where}: not threaded through the four partitions in turn to its retiming stage")
         if level == "rpl_link":
             failures.check(kinds[-1:] == ["lockup"] and kinds.count("lockup") == 1,
                            f"{where}: does not end on one lockup latch")

@@ -97,11 +97,16 @@ proc read_constraints {path} {
   }
 }
 
-# The platform's layer values, then the per-layer R and C fitted to
-# extraction
+# The platform's layer values, then the per-layer R and C fitted to each
+# level's own extraction: the top's sparse long wires see less coupling
+# than the partition's dense ones
 proc set_wire_parasitics {} {
   source $::tech(set_rc_tcl)
-  source flow/layer_rc.tcl
+  if {$::level eq "lewes_rpl"} {
+    source flow/layer_rc_lewes_rpl.tcl
+  } else {
+    source flow/layer_rc.tcl
+  }
 }
 
 proc load_checkpoint {name} {

@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/late_leaves.tcl
 source flow/clock_leaves.tcl
+source flow/gate_clones.tcl
 
 load_corner_checkpoint 5_dplace 0
 
@@ -14,88 +15,13 @@ proc driven_net {inst} {
 }
 
 # --------------------------------------------------------------------------
-# Clock gate cloning
+# Clock gates
 # --------------------------------------------------------------------------
 
-# A gate of the 256-bit flit registers clocks about 300 flops. Its subtree is
-# three levels deep, and the tree builder delays every other branch to match.
-# Each gate is cloned so that no copy clocks more than max_sinks flops, each
-# copy standing at the centre of its own group.
-proc split_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
-  set points {}
-  set x_min Inf
-  set x_max -Inf
-  set y_min Inf
-  set y_max -Inf
-  foreach iterm $sinks {
-    lassign [iterm_point $iterm] x y
-    lappend points [list $iterm $x $y]
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-  }
-  set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set groups [expr {int(ceil([llength $sinks] / double($max_sinks)))}]
-  set cut [expr {($groups / 2) * [llength $sinks] / $groups}]
-  set lower {}
-  set upper {}
-  foreach point [lrange $points 0 [expr {$cut - 1}]] {
-    lappend lower [lindex $point 0]
-  }
-  foreach point [lrange $points $cut end] {
-    lappend upper [lindex $point 0]
-  }
-  return [concat [split_sinks $lower $max_sinks] [split_sinks $upper $max_sinks]]
-}
-
-proc move_to_centre {inst sinks} {
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $sinks {
-    lassign [iterm_point $iterm] x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  $inst setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
-  $inst setPlacementStatus PLACED
-}
-
-set max_sinks [env_or CTS_GATE_SINKS 32]
-set gates {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $::tech(clock_gate_cells)} {
-    lappend gates $inst
-  }
-}
-
-set clones 0
-foreach gate $gates {
-  set gated_net [driven_net $gate]
-  set groups [split_sinks [clock_sinks $gated_net] $max_sinks]
-  set k 0
-  foreach group [lrange $groups 1 end] {
-    incr k
-    set clone [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_clone$k"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create [block] "[$gated_net getName]_clone$k"]
-    [$clone findITerm GCLK] connect $net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    move_to_centre $clone $group
-    incr clones
-  }
-  move_to_centre $gate [lindex $groups 0]
-}
-utl::info FLW 100 "[llength $gates] clock gates, $clones clones of at most $max_sinks flops each"
+# The gates were cloned to groups of at most 32 registers at placement
+# (flow/gate_clones.tcl), so that the enables were repaired with the
+# clones' loads. Any gate still above the limit is cloned here.
+clone_clock_gates [env_or CTS_GATE_SINKS 32]
 
 # --------------------------------------------------------------------------
 # Scan enable
@@ -229,6 +155,13 @@ detailed_placement
 estimate_parasitics -placement
 read_constraints $sdc_file
 estimate_parasitics -placement
+
+# The later leaves for early input registers are part of the tree: the
+# input paths lose the early registers' skew to it (31 ps on the resend
+# engine's response flops in the closure build), which no repair of the
+# data path can win back. They are added before the tree is judged.
+set late_slack [env_or LATE_LEAF_SLACK 10]
+add_late_leaves cts_tree $late_slack {estimate_parasitics -placement}
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
 
 # The setup margin is left for global routing to consume. The fakeram
@@ -240,13 +173,17 @@ set slew_margin  [env_or SLEW_MARGIN 20]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Late leaves once the paths that the registers launch are repaired
-set late_slack [env_or LATE_LEAF_SLACK 10]
+# Late leaves again once the paths that the registers launch are repaired
 if {[add_late_leaves cts $late_slack {estimate_parasitics -placement}] > 0} {
   tee -file $report_dir/6_cts.late_leaves.rpt {report_corner_summary 6_cts_late}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers on the inputs take setup that the global route then finds
+# short (fab_flit to in_flit lost 25 ps in the closure build), so setup is
+# repaired once more without removing buffers.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # --------------------------------------------------------------------------
 # Legalization and checks

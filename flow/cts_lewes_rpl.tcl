@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/flat_clock.tcl
 source flow/clock_leaves.tcl
+source flow/gate_clones.tcl
 
 load_corner_checkpoint 5_dplace 0
 
@@ -42,16 +43,7 @@ foreach inst [[block] getInsts] {
   }
   set gated [[$inst findITerm GCLK] getNet]
   lappend gated_nets [$gated getName]
-  set sinks [clock_sinks $gated]
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $sinks {
-    lassign [iterm_point $iterm] x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  $inst setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
-  $inst setPlacementStatus PLACED
+  move_to_centre $inst [clock_sinks $gated]
 }
 utl::info FLW 140 "[llength $gated_nets] clock gates moved to their registers"
 

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
+source flow/gate_clones.tcl
 
 load_checkpoint 4_gplace
 
@@ -43,6 +44,18 @@ if {$level eq "rpl_link"} {
 }
 
 # --------------------------------------------------------------------------
+# Clock gate clones
+# --------------------------------------------------------------------------
+
+# The clock tree clones each partition gate to groups of at most 32
+# registers. Cloned only there, the nine copies of a flit gate took their
+# enable 108 ps past its placement slack before any repair (the closure
+# build's tree report), so they are cloned here, ahead of the repair.
+if {$level eq "rpl_link"} {
+  clone_clock_gates [env_or CTS_GATE_SINKS 32]
+}
+
+# --------------------------------------------------------------------------
 # Electrical and setup repair
 # --------------------------------------------------------------------------
 
@@ -65,12 +78,21 @@ if {[llength $gate_pins] > 0} {
 
 # Placement estimates run short of extracted slew, so the limits carry a
 # margin until routing. The setup margin is the one that the clock tree
-# consumes.
-set setup_margin [env_or PLACE_SETUP_MARGIN 55]
+# consumes: 55 ps proved short once the gates were cloned here, since the
+# partition's tree took 66 ps from a register path whose capture flop it
+# clocked 52 ps before the mean (nak_map, in the closure attempt build), so
+# it is 70 ps (Lewes-RPL Constraints, section 5).
+set setup_margin [env_or PLACE_SETUP_MARGIN 70]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# One pass leaves most endpoints short of the margin, since it gives up on
+# the input paths that the port budgets bind; a second pass takes the
+# register paths to it (498 endpoints under 55 ps fell to 54 in the closure
+# build's placement, all of them on ports).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # --------------------------------------------------------------------------

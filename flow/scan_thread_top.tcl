@@ -10,7 +10,7 @@
 # from west to east on the RTL's own wiring. Each partition ends its chains
 # on a lockup latch of its own clock, so the top adds none. A partition's
 # row in the chain file carries the sums of its own rows, in which the
-# latch counts no shift cycle.
+# latch counts no shift cycle; the top's retiming stage follows u_link3.
 set partition_chains $build_root/rpl_link/scan_chains.csv
 if {![file exists $partition_chains]} {
   utl::error FLW 80 "$partition_chains is missing"
@@ -26,6 +26,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+set stage_cell SDFHx1_ASAP7_75t_$::tech(main_flavour)
 set rows {}
 for {set k 0} {$k < 8} {incr k} {
   if {![dict exists $lengths $k]} {
@@ -44,9 +45,11 @@ for {set k 0} {$k < 8} {incr k} {
     }
   }
 
-  # The top gates the last partition's output again, so that case analysis
-  # on scan_mode stops the chain at the port in func, where the partition's
-  # model carries no function.
+  # The last partition's lockup latch launches on the falling edge, half a
+  # shift cycle before the port's budget runs out. A rising-edge scan flop
+  # of the top's own tree takes the bit again beside u_link3, so that the
+  # port path starts at a rising edge; it adds one shift cycle and one
+  # inversion to the chain.
   set last [[block] findInst u_link3]
   set last_net [[$last findITerm "scan_out\[$k\]"] getNet]
   if {$last_net eq "NULL"} {
@@ -54,7 +57,16 @@ for {set k 0} {$k < 8} {incr k} {
   }
   set x [expr {[um [[$last getBBox] xMax]] - 2.0}]
   set y [expr {[um [[$last getBBox] yMin]] - 2.0 - 0.3 * $k}]
-  end_chain $k $last_net $and_cell $x $y
+  set stage [add_cell $stage_cell "scan_stage_$k" $x $y]
+  connect_pin $stage D   $last_net
+  connect_pin $stage SI  $last_net
+  connect_pin $stage SE  [port_net scan_en]
+  connect_pin $stage CLK [port_net core_clk]
+  lappend rows [list $k 4 flop scan_stage_$k $stage_cell 1 1]
+
+  # The top gates the stage's output again, so that case analysis on
+  # scan_mode stops the chain at the port in func.
+  end_chain $k [output_net $stage QN] $and_cell $x $y
 }
 
 # --------------------------------------------------------------------------

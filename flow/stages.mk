@@ -15,7 +15,7 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 # save_image needs a Qt platform even without a display
 STAGE_ENV = QT_QPA_PLATFORM=offscreen NUM_THREADS=$(NUM_THREADS) TECH_TCL=$(TECH_DIR)/tech.tcl BUILD_ROOT=$(BUILD)
 
-FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl $(TECH_DIR)/tech.tcl
+FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl flow/layer_rc_lewes_rpl.tcl $(TECH_DIR)/tech.tcl
 
 # Partition views that the top reads, copied from the routed partition's
 # hand-off
@@ -82,7 +82,7 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_scan.odb constraints/%_func.sdc flow/globa
                          flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call stage,flow/global_place.tcl,4_gplace)
 
-$(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl flow/gate_clones.tcl flow/clock_leaves.tcl $(FLOW_COMMON)
 	$(call stage,flow/detail_place.tcl,5_dplace)
 
 # The top is floorplanned around the partition's abstract, threads its scan
@@ -96,7 +96,7 @@ $(BUILD)/rpl_link/scan_chains.csv: $(BUILD)/rpl_link/4_gplace.odb
 # Partition clock tree to GDS
 # --------------------------------------------------------------------------
 
-PARTITION_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/clock_leaves.tcl constraints/rpl_link_func.sdc $(FLOW_COMMON)
+PARTITION_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/clock_leaves.tcl flow/gate_clones.tcl constraints/rpl_link_func.sdc $(FLOW_COMMON)
 
 $(BUILD)/rpl_link/6_cts.odb: $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_dplace.odb flow/cts.tcl $(PARTITION_FLOW)
 	$(call stage,flow/cts.tcl,6_cts)
@@ -209,7 +209,7 @@ route-lewes_rpl: $(BUILD)/lewes_rpl/8_route.odb
 final-lewes_rpl: $(BUILD)/lewes_rpl/final.odb $(BUILD)/lewes_rpl/final.spef
 gds-lewes_rpl: $(BUILD)/lewes_rpl/final.gds
 
-$(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl.tcl flow/trunk_rc.tcl $(TOP_FLOW)
+$(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl.tcl flow/trunk_rc.tcl flow/gate_clones.tcl $(TOP_FLOW)
 	$(call top_stage,flow/cts_lewes_rpl.tcl,6_cts)
 
 $(BUILD)/lewes_rpl/7_groute.odb: $(BUILD)/lewes_rpl/6_cts.odb flow/global_route.tcl $(TOP_FLOW)
