@@ -149,8 +149,8 @@ partition chain ends on a lockup latch (``DLLx1``, transparent while
 ``core_clk`` is low, clocked by the partition's ``core_clk``) ahead of the
 ``scan_out`` port buffer, so the next chain segment may be clocked late by up
 to half a period. The top joins the partition segments on the RTL's wiring
-and ends chains 0 to 7 on a rising-edge scan flop of its own tree beside
-``u_link3`` (``scan_stage_k``), so that the path to the ``scan_out`` port
+and ends chains 0 to 7 on a rising-edge scan flop of its own register tree
+(``scan_stage_k``, at the east end of its registers), so that the path to the ``scan_out`` port
 starts at a rising edge; a chain of the top is one flop longer than its four
 segments.
 

@@ -281,8 +281,8 @@ The top threads chain k through ``u_link0`` to ``u_link3`` on the RTL's own
 wiring and adds no latch. The last latch, in ``u_link3``, passes its bit on at
 the falling edge, which leaves half a shift cycle for the 600 um to the
 top's west-edge ``scan_out`` ports. A rising-edge scan flop of the top's own
-tree (``scan_stage_k``, ``SDFHx1``) therefore takes the bit beside
-``u_link3``, so that the port path starts at a rising edge; it adds one shift
+tree (``scan_stage_k``, ``SDFHx1``) therefore takes the bit at the east
+end of the top's own registers, so that the port path starts at a rising edge; it adds one shift
 cycle and one inversion to chains 0 to 7. The top gates the stage's output
 with ``scan_mode``, so that ``scan_out`` is 0 in the functional mode. The
 top's own flops form chains 8 to 11, with no chain changing clock. The chains

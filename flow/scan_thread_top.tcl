@@ -26,7 +26,18 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# The stages stand at the east end of the top's own registers, on the same
+# register tree. Beside u_link3's east edge, 150 um beyond the last of them,
+# their leaf came 90 ps after the tree's mean and took the flat skew to
+# 125 ps.
 set stage_cell SDFHx1_ASAP7_75t_$::tech(main_flavour)
+set stage_x -Inf
+foreach flop $own_flops {
+  set stage_x [expr {max($stage_x, [lindex [inst_center $flop] 0])}]
+}
+if {$stage_x == -Inf} {
+  utl::error FLW 85 "the top has no register of its own to place the scan stages by"
+}
 set rows {}
 for {set k 0} {$k < 8} {incr k} {
   if {![dict exists $lengths $k]} {
@@ -47,15 +58,14 @@ for {set k 0} {$k < 8} {incr k} {
 
   # The last partition's lockup latch launches on the falling edge, half a
   # shift cycle before the port's budget runs out. A rising-edge scan flop
-  # of the top's own tree takes the bit again beside u_link3, so that the
-  # port path starts at a rising edge; it adds one shift cycle and one
-  # inversion to the chain.
+  # of the top's own tree takes the bit again, so that the port path starts
+  # at a rising edge; it adds one shift cycle and one inversion to the chain.
   set last [[block] findInst u_link3]
   set last_net [[$last findITerm "scan_out\[$k\]"] getNet]
   if {$last_net eq "NULL"} {
     utl::error FLW 84 "u_link3 scan_out\[$k\] has no net"
   }
-  set x [expr {[um [[$last getBBox] xMax]] - 2.0}]
+  set x $stage_x
   set y [expr {[um [[$last getBBox] yMin]] - 2.0 - 0.3 * $k}]
   set stage [add_cell $stage_cell "scan_stage_$k" $x $y]
   connect_pin $stage D   $last_net
