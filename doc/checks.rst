@@ -204,12 +204,15 @@ the partition alone on its own constraints.
 7. Wire R and C estimates
 =========================
 
-Placement, the clock tree and global routing time the partition on estimated
-parasitics, and the routed partition is timed on OpenRCX extraction with the
+Placement, the clock tree and global routing time each level on estimated
+parasitics, and the routed level is timed on OpenRCX extraction with the
 kit's rules. ``flow/fit_rc.py`` fits the estimates to extraction and judges
 them. The estimates are made on the global-routed ``7_groute.odb`` and the
 reference is the extraction of the routed ``8_route.odb`` of the same build,
-which holds the same netlist.
+which holds the same netlist. Each level has its own values: the top's long,
+sparse wires see much less coupling than the partition's dense ones, and
+values fitted on the partition put the top's capacitance 15.6% (global route)
+and 20.3% (placement) over its extraction in R11.
 
 The fit takes each net's wire length on each layer as the estimator sees it.
 With 1 fF/um on one layer and nothing elsewhere, ``estimate_parasitics`` gives
@@ -218,69 +221,76 @@ global route, and for the Steiner trees of the placement estimate, signal and
 clock wires apart. Each layer's capacitance is fitted by least squares, with
 no value below zero, to the extracted capacitance of every net (to ground and
 coupling). Each layer's resistance is fitted to the net's extracted resistance
-less its vias, which keep the platform's values. The signal and clock wires of
-the placement estimate are fitted in the same way on Steiner length. A layer
-with less than 1,000 um of global route (M1 and M7 in the partition) keeps the
-platform's values. ``make rc-fit`` writes ``flow/layer_rc.tcl``, which is meant
-to be sourced after the platform's ``setRC.tcl``.
+less its vias, which keep the platform's values. The placement estimate's
+signal and clock capacitance is the ratio of the extracted total to the
+Steiner total, since a least-squares slope follows the long nets, whose routes
+detour most (on the top it put the total 8.7% over the extraction); their
+resistance keeps the least-squares slope. A layer with less than 1,000 um of
+global route keeps the platform's values. ``make rc-fit`` writes
+``flow/layer_rc.tcl`` (partition) and ``flow/layer_rc_lewes_rpl.tcl`` (top),
+each meant to be sourced after the platform's ``setRC.tcl``.
 
-``make check-rc-fit`` sources both files, makes both estimates and times them
-at SS against extraction. The 200 worst setup endpoints of the extracted
-timing are taken with their worst paths, and the same start and end are timed
-on each estimate. The path delay is the data arrival time at the endpoint,
-launch clock included. Each estimate must meet both limits below.
+``make check-rc-fit`` sources the platform's file and the level's own, makes
+both estimates and times them at SS against extraction. The 200 worst setup
+endpoints of the extracted timing are taken with their worst paths, and the
+same start and end are timed on each estimate. The path delay is the data
+arrival time at the endpoint, launch clock included. Each estimate must meet
+both limits below.
 
 ============================================== ======
 Figure                                         Limit
 ============================================== ======
 Delay error of each of the 200 paths           10%
-Total wire capacitance of all nets (31,539)    5%
+Total wire capacitance of all nets             5%
 ============================================== ======
 
 The script also prints the error of the data part alone, from the start
 register's output, and how many of the 200 worst endpoints of the estimate are
 among those of extraction.
 
-The fit on the partition build of commit 4b2d35c gave the values below.
+The values in use were fitted on R10 (partition) and R11 (top), both of
+commit 127eb92, and are listed below.
 
-======= =========== =========== ============ ============ ===========
-Wire    R (ohm/um)  C (fF/um)   Platform R   Platform C   Length (um)
-======= =========== =========== ============ ============ ===========
-M2      33.50       0.1657      46.23        0.1845       98,506
-M3      37.25       0.1691      36.33        0.1540       104,238
-M4      22.39       0.2095      20.31        0.1894       67,574
-M5      18.65       0.1758      19.30        0.1716       59,712
-M6      11.45       0.1938      11.86        0.1761       30,452
-signal  33.01       0.2001      32.32        0.1733       306,081
-clock   31.22       0.1697      51.40        0.1445       3,083
-======= =========== =========== ============ ============ ===========
+======= =========== =========== =========== =========== ============ ============
+Wire    Partition   Partition   Top         Top         Platform R   Platform C
+        R (ohm/um)  C (fF/um)   R (ohm/um)  C (fF/um)   (ohm/um)     (fF/um)
+======= =========== =========== =========== =========== ============ ============
+M2      34.63       0.1673      30.25       0.1756      46.23        0.1845
+M3      37.19       0.1772      31.85       0.1108      36.33        0.1540
+M4      24.37       0.2221      18.85       0.1926      20.31        0.1894
+M5      18.72       0.1779      17.94       0.1059      19.30        0.1716
+M6      11.38       0.1862      12.07       0.1773      11.86        0.1761
+M7      platform    platform    platform    platform    12.53        0.1470
+signal  35.58       0.2146      27.54       0.1664      32.32        0.1733
+clock   29.08       0.1988      14.85       0.1328      51.40        0.1445
+======= =========== =========== =========== =========== ============ ============
 
 The signal and clock rows are the placement estimate's wires on Steiner
-length. The estimator treats only 366 of about 850 clock-tree nets as clock
-nets, which is why the clock length is short. The agreement before and after
-the fit is listed below. Before the fit the flow's clock wire is the mean of M4
-and M5, as ``flow/corners.tcl`` sets it after the tree.
+length; M7 carries under 1,000 um at either level. The estimator treats only
+part of the clock-tree nets as clock nets, which is why the clock length is
+short, and the top's trunk has its own values (``flow/trunk_rc.tcl``). The
+agreement on the builds that the values were fitted on is listed below.
 
-========== =============== ========= ================= ================== ======
-Values     Estimate        C ratio   Delay error       Data part error    Result
-                                     (mean, range)     (range)
-========== =============== ========= ================= ================== ======
-platform   global route    0.988     +0.3%, -2.9/+5.6  -13.7/+4.8%        pass
-platform   placement       0.846     -2.0%, -4.7/+1.6  -13.5/+6.4%        fail
-fitted     global route    1.018     +0.6%, -1.8/+4.6  -11.5/+1.9%        pass
-fitted     placement       0.974     +1.2%, -1.5/+6.0  -7.8/+13.0%        pass
-========== =============== ========= ================= ================== ======
+========= ========== =============== ========= ================= ======
+Level     Values     Estimate        C ratio   Delay error       Result
+                                               (mean, range)
+========= ========== =============== ========= ================= ======
+partition platform   global route    0.964     -2.1%, -6.0/+0.2  pass
+partition platform   placement       0.809     -4.5%, -13.9/+1.2 fail
+partition fitted     global route    1.019     -0.6%, -2.6/+1.4  pass
+partition fitted     placement       1.000     +0.8%, -6.0/+5.8  pass
+top       platform   global route    1.146     +1.2%, -2.4/+1.4  fail
+top       platform   placement       1.045     +9.4%, +2.0/+14.4 fail
+top       fitted     global route    1.016     +0.8%, -5.6/+1.1  pass
+top       fitted     placement       1.000     +0.5%, -7.2/+2.5  pass
+========= ========== =============== ========= ================= ======
 
-With the fitted values and the mean of M4 and M5 kept for the clock wire the
-figures move by at most 0.3%, and the check passes too. A path's data part
-alone misses 10% on a few short paths of about 200 ps. Per net, the global
-route gives nets under 0.5 fF about 60% too much capacitance and nets of 10 to
-20 fF about 4% too little, because it gives every net at least one gcell of
-wire and misses the detours of detailed routing. A value per layer cannot
-remove that, and the stage margins of the Lewes-RPL Constraints (section 5)
-cover it. The check takes about two minutes and the fit about six. Its
-failure test in section 9 was run alone, with the command that
-``make check-tests`` uses, on the databases above.
+Per net, the global route gives nets under 0.5 fF about 60% too much
+capacitance and nets of 10 to 20 fF about 4% too little, because it gives
+every net at least one gcell of wire and misses the detours of detailed
+routing. A value per layer cannot remove that, and the stage margins of the
+Lewes-RPL Constraints (section 5) cover it. The check on the closure build,
+which used these values, is in section 8.
 
 8. Results
 ==========

@@ -297,7 +297,8 @@ their defaults, listed below.
 ============ ======================= ======== ==================================
 Stage        Variable                Margin   Covers
 ============ ======================= ======== ==================================
-Placement    ``PLACE_SETUP_MARGIN``  55       register and port paths
+Placement    ``PLACE_SETUP_MARGIN``  70       register and port paths (55 until
+                                              R13, see below)
 Clock tree   ``CTS_SETUP_MARGIN``    40       ``sts_head[3]``, 36 ps
 Global route ``GROUTE_SETUP_MARGIN`` 30       ``search_seq[2]``, 29 ps
 ECO          ``ECO_SETUP_MARGIN``    0        judged on extraction
@@ -321,15 +322,35 @@ clock pin 100 ps early, the median lead of the gates in the partition's closure
 build (82 ps late arrival, about 100 ps with the early derate), so that the
 enables are repaired before the tree.
 
-The closure builds ran with these margins. Their stage table is kept by
-``make check-stage-margins`` and recorded in R08 to R10. The next stage's loss
-stayed within the clock-tree margin (31 ps of 40) and the global-route margin
-(14 ps of 30), and exceeded the placement margin (104 ps of 55, since the gate
-latency covers only the median gate). No stage's repair reached its own
-margin, because the worst endpoints at each stage are paths that its moves
-cannot shorten (the walker inputs at placement and at the tree, the resend
-engine's registers after routing), so WNS went below zero before each next
-repair. These two results stand as the open item on the stage margins.
+The closure builds R08 to R10 ran with 55, 40 and 30 ps. The next stage's
+loss stayed within the clock-tree margin (31 ps of 40) and the global-route
+margin (14 ps of 30), and exceeded the placement margin (104 ps of 55, since
+the gate latency covers only the median gate). No stage's repair reached its
+own margin, so WNS went below zero before each next repair.
+
+Four changes, each tried on R10's placed database, removed those two causes
+for the closure build (R13):
+
+* The gates are cloned at placement, ahead of the repair, so that the enables
+  are repaired with the clones' loads (``flow/gate_clones.tcl``). The tree's
+  loss on the enables fell from 108 ps to under the register loss.
+* Placement repairs setup twice. One pass left 498 endpoints under the
+  margin, since it gives up where the port budgets bind; the second took every
+  register path to the margin and left 54 endpoints, all on ports.
+* With the gates cloned, the built tree took 66 ps from the register path
+  ``event_seq[3]`` to ``nak_map[163]``, whose capture flop it clocks 52 ps
+  before the mean. The placement margin was therefore derived again as 70 ps,
+  the loss rounded up with 4 ps to spare. One variable serves both levels.
+* The later leaves for early input registers are built with the tree, before
+  it is judged, and the tree's repair ends with a setup pass after its hold
+  repair, since the input hold buffers cost setup that the routes find short.
+
+In R13 the partition's steps took 3.2, -7.9 and -7.0 ps of 70, 40 and 30 ps,
+and WNS stayed above zero before every repair (Lewes-RPL Project Checks,
+sections 8 and 10). The repairs still stop short of their margins on the
+input paths that the port budgets bind (``walk_rsp_valid`` to the resend
+engine's ``passed_q``, ``fab_flit`` to ``in_flit``), which no data-path move
+shortens; the register paths that the margins protect reach them.
 
 6. Top clock tree
 =================

@@ -51,4 +51,6 @@ section 3).
 * R10 Partition of the Final make signoff (``r10_partition_final.rst``)
 * R11 Top of the Final make signoff (``r11_top_final.rst``)
 * R12 Partition ECO with the Mode Ports' Slew Repair (``r12_partition_eco.rst``)
+* R13 Partition of the Closure make signoff (``r13_partition_final.rst``)
+* R14 Top of the Closure make signoff (``r14_top_final.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

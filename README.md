@@ -24,31 +24,20 @@ register block and adapter port buffers.
 
 ## Status
 
-The design is **not signed off**. The final `make signoff` (R10, R11) ran at
-commit 127eb92 on a build folder that started empty at 89c3c38, with three
-stages run again behind flow fixes found on the way (R08 to R10).
+Both levels are **signed off**. The closure `make signoff` on a fresh
+checkout with `build/` empty gave **SIGNOFF PASS** for the partition (R13,
+commit c2272d1, 27 checks) and for the top (R14, commit d8d816a, 28 checks,
+levels among them). The run was stopped once before the top's sign-off to
+move the top's new scan stages (d8d816a) and run again in the same folder;
+the partition was not rebuilt (see R14).
 
-The partition signs off: **SIGNOFF PASS** in R12, on the routed database of
-the final run with the ECO stage run again after one fix. In the final run
-itself (R10) it failed electrical on two pins of the `scan_mode` net, which the
-ECO's slew repair passed over because case analysis holds the net. The ECO
-now lifts that case analysis (8d34cd3), and R12 is that ECO on R10's routed
-database.
+The project's checks of that run pass, but for two (R14, section 3):
 
-The top (R11) has SIGNOFF FAIL. In `func` it meets setup (+33.8 ps) and hold
-(+4.9 ps at FF), and clocks, electrical, drc, lvs, ir, equiv, rtl and mutants
-pass. Two items remain open:
-
-* In `shift`, the eight chains that pass through the partitions leave
-  `u_link3` from the partition's own lockup latch on the falling edge, and the
-  path to the top's `scan_out` ports misses its 45% output budget by 454 ps at
-  SS. A rising-edge stage on the top's side of `u_link3` would fix it, and
-  adds one shift cycle to those chains. It has not been built.
-* levels fails, because the top was judged against R10's partition run, and
-  not against R12's views.
-
-The project's checks of the final run (`make checks`) are given in
-Lewes-RPL Project Checks, section 8. Scan shift through every chain, the four-state reset check, SLVT and utilization, the IR shares and flat timing at SS and FF pass. The stage-margin check fails at the partition (the top holds every margin), the R and C check fails on the partition's placement-estimate capacitance and on the top's capacitance (the layer values were fitted on the partition), and the view check failed on its own handling of the top's case analysis. With that fixed (f031f7f) it passes on the same views: LEF against GDS, every Liberty's clock, input and output arcs within 0.00 ps of the level's own timing at SS, TT and FF, and both modes' SDC read back with no name matching nothing.
+* the stage-margin check at the top: the routes took 101.1 ps of the 30 ps
+  global-route margin (-70.2 ps before the ECO, which closed it to +22.0 ps),
+  because the top's own fitted R and C read the register port's dense nets
+  short at global route; the partition holds every margin;
+* the trunk R and C check: trunk resistance 0.784 of the extracted.
 
 `signoff/pending` is empty: every row that stood there has nothing failing
 under it, and no miss remains that the requirements let stand. The RTL was
@@ -64,12 +53,12 @@ abstract views and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (27 checks) | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
-| Top sign-off | SIGNOFF PASS | FAIL: shift output -454 ps, levels | [R11](runs/r11_top_final.rst) | 127eb92 |
-| Partition setup and hold, sign-off | 0 ps or better | +10.9 ps (SS), +1.9 ps (FF) | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
-| Top setup and hold, sign-off, func | 0 ps or better | +33.8 ps (SS), +4.9 ps (FF) | [R11](runs/r11_top_final.rst) | 127eb92 |
-| Top setup, sign-off, shift | 0 ps or better | -454 ps at SS on 8 scan_out ports, not met | [R11](runs/r11_top_final.rst) | 127eb92 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 539 ps, 89 ps at SS; 375 ps, 88 ps at FF (flat setup +4.5 ps, hold +23.5 ps SS and +4.9 ps FF) | `make check-flat-timing` of R11 | 127eb92 |
+| Partition sign-off | SIGNOFF PASS | PASS (27 checks) | [R13](runs/r13_partition_final.rst) | c2272d1 |
+| Top sign-off | SIGNOFF PASS | PASS (28 checks, levels included) | [R14](runs/r14_top_final.rst) | d8d816a |
+| Partition setup and hold, sign-off | 0 ps or better | +23.2 ps (SS), +3.8 ps (FF) | [R13](runs/r13_partition_final.rst) | c2272d1 |
+| Top setup and hold, sign-off, func | 0 ps or better | +22.0 ps (SS), +2.9 ps (FF) | [R14](runs/r14_top_final.rst) | d8d816a |
+| Top setup, sign-off, shift | 0 ps or better | +4,394 ps at SS | [R14](runs/r14_top_final.rst) | d8d816a |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 534 ps, 85.5 ps at SS; 356 ps, 72.2 ps at FF (flat setup +6.8 ps, hold +24.2 ps SS and +6.5 ps FF) | `make check-flat-timing` of R13 and R14 | d8d816a |
 | Clock slew at TT, register pins | 60 ps | 27.5 ps (partition), 14.9 ps (top) | [R12](runs/r12_partition_eco.rst), [R11](runs/r11_top_final.rst) | 8d34cd3, 127eb92 |
 | Static IR drop, partition | 1% | VDD 0.40%, VSS 0.39% | [R12](runs/r12_partition_eco.rst) | 8d34cd3 |
 | Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R11](runs/r11_top_final.rst) | 127eb92 |
