@@ -130,22 +130,17 @@ committed files.
 
 ## Release 1.0
 
-Release 1.0 rests on the `make signoff` of commit 127eb92 (tag `v1.0`, runs
-R10 and R11) and the partition ECO of R12 (8d34cd3). The design is not signed
-off. `signoff run --release` gives SIGNOFF PASS for the partition on R12's
-database (28 checks), and SIGNOFF FAIL for the top on R11's, on the shift
-output paths, levels, and the pending rows of that commit, which nothing failed
-under and which are removed since.
+Release 1.0 was first tagged (`v1.0`) on commit 127eb92, whose `make signoff`
+(R10, R11) did not sign the top off. The closure `make signoff` of commits
+c2272d1 and d8d816a (R13, R14) signs off both levels. `signoff run --release`
+has not been run on R13 and R14, and the tag has not been moved: both remain
+to do. Rows of the targets table above that still name R10 to R12 give the
+earlier runs' figures; R13 and R14 give the current ones where they differ.
 
-The state of each target is given in the targets table above. Open at 1.0:
+Open at this state:
 
-* the top's shift output from `u_link3`'s lockup latch (-454 ps at SS);
-* the top's levels check, until the top is judged against a passing partition
-  run;
-* the partition's stage margins (placement loss 108 ps against 55 ps, WNS
-  below zero before two repairs);
-* the wire R and C: the partition's placement-estimate capacitance (6.9% low)
-  and the top's estimates (15.6% high at global route, 20.3% at placement),
-  against 5%.
+* the top's stage margins: the routes took 101.1 ps of the 30 ps global-route
+  margin (-70.2 ps before the ECO), the tree's step 42.7 ps of 40;
+* the top's trunk resistance, 0.784 of the extracted against 10%.
 
 The hand-off views are built by `make views` and are not committed.
