@@ -74,8 +74,8 @@ abstract views and are estimates.
 | Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R11](runs/r11_top_final.rst) | 127eb92 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R11, R12 | 127eb92 |
 | Scan chains | every chain shifts | 8 partition chains, 12 top chains pass | `make check-scan-*` of R10 and R11 | 127eb92 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | partition: global-route estimates pass (C 0.993, path delay -3.9% to +1.0%), placement estimates fail on capacitance (0.931 of the extracted, delays -9.3% to +3.8%); top: global-route delays pass (-3.3% to +2.3%) but capacitance is 1.156 of the extracted, placement 1.203 with delays to +21.1%; trunk R 0.909, C 0.969 | `make check-rc-fit` of R10 and R11 | 127eb92 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | not met: losses within the tree (31 of 40 ps) and route (14 of 30 ps) margins, placement's 104 ps beyond 55; no stage's repair reached its margin | `make check-stage-margins`, [R10](runs/r10_partition_final.rst) | 127eb92 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | pass: partition C 1.018 (global route), 1.002 (placement); top C 1.018, 1.003; every path within 10% | `make check-rc-fit` of R13 and R14 | d8d816a |
+| Stage setup margins | each consumed by the next stage, WNS never negative | partition met (3.2 of 70, -7.9 of 40, -7.0 of 30 ps); top not met (routes took 101.1 of 30 ps, -70.2 ps before the ECO) | `make check-stage-margins` of R13 and R14 | d8d816a |
 
 ## Layout of the repository
 
