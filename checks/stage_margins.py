@@ -55,17 +55,24 @@ def setup_wns(reports, name):
 
 
 def margin_of(variable, level, overrides):
-    """The margin a stage applied, and where it was taken from."""
+    """The margin a stage applied, and where it was taken from.
+
+    A script may give a level a margin of its own under VARIABLE_LEVEL (for
+    example GROUTE_SETUP_MARGIN_LEWES_RPL); that name is read first."""
+    own = f"{variable}_{level.upper()}"
     for key in (f"{level}:{variable}", variable):
         if key in overrides:
             return overrides[key], "command line"
-    if os.environ.get(variable):
-        return float(os.environ[variable]), "environment"
+    for name in (own, variable):
+        if os.environ.get(name):
+            return float(os.environ[name]), "environment"
     script = need_file(ROOT / SCRIPTS[variable][level], "stage script")
-    match = re.search(rf"\[env_or {variable} (-?[\d.]+)\]", script.read_text())
-    if not match:
-        raise CheckError(f"{script} sets no default for {variable}")
-    return float(match.group(1)), script.relative_to(ROOT).as_posix()
+    text = script.read_text()
+    for name in (own, variable):
+        match = re.search(rf"\[env_or {name} (-?[\d.]+)\]", text)
+        if match:
+            return float(match.group(1)), script.relative_to(ROOT).as_posix()
+    raise CheckError(f"{script} sets no default for {variable}")
 
 
 # --------------------------------------------------------------------------

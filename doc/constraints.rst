@@ -299,8 +299,13 @@ Stage        Variable                Margin   Covers
 ============ ======================= ======== ==================================
 Placement    ``PLACE_SETUP_MARGIN``  70       register and port paths (55 until
                                               R13, see below)
-Clock tree   ``CTS_SETUP_MARGIN``    40       ``sts_head[3]``, 36 ps
+Clock tree   ``CTS_SETUP_MARGIN``    40       ``sts_head[3]``, 36 ps; 45 at the
+                                              top from R14, see below
 Global route ``GROUTE_SETUP_MARGIN`` 30       ``search_seq[2]``, 29 ps
+Global route ``GROUTE_SETUP_MARGIN`` 105      the top's own
+(top)        ``_LEWES_RPL``                   (``flow/global_route.tcl``):
+                                              ``table_index`` to
+                                              ``core_rdata``, 101 ps in R14
 ECO          ``ECO_SETUP_MARGIN``    0        judged on extraction
 ============ ======================= ======== ==================================
 
@@ -351,6 +356,30 @@ sections 8 and 10). The repairs still stop short of their margins on the
 input paths that the port budgets bind (``walk_rsp_valid`` to the resend
 engine's ``passed_q``, ``fab_flit`` to ``in_flit``), which no data-path move
 shortens; the register paths that the margins protect reach them.
+
+The top's first build with these margins (R14) held the placement margin (31.0
+of 70 ps) and missed the other two. Its tree step took 42.7 ps of 40, and
+detailed routing took 101.1 ps of 30: WNS went from +30.9 ps after the
+global-route repair to -70.2 ps on extraction, on the register port's read
+path from ``table_index[5]`` to ``core_rdata[19]`` and eight paths like it.
+The data path grew by 98.5 ps over five fan-out nets of 8 to 36 fF. Against
+the global-route estimate of the same routed database, extraction gave those
+nets 10 to 38% more capacitance and up to 33% more resistance; the top's
+total capacitance was within 1.8%. The register port and the walker's logic
+are placed densely under the walker's SRAMs, the one congested region of the
+top's global-route map (``runs/r11_lewes_rpl_congestion.png`` shows the same
+region), so the read mux's wires run there with more coupling and detours than
+the fitted per-layer values, which the top's long port wires dominate, give
+them. The estimate's worst path delay error on that build was -13.8% of the
+data path (``make check-rc-fit``), against -6.2% in the partition.
+
+The top's clock-tree and global-route margins are therefore derived again from
+R14, as the loss rounded up to 5 ps: 45 ps for the tree
+(``flow/cts_lewes_rpl.tcl``) and 105 ps for global routing, held in the
+top's own variable ``GROUTE_SETUP_MARGIN_LEWES_RPL`` so that the partition
+keeps its 30 ps. The stage-margin check reads a level's own variable first.
+The top's repairs at the margin reach the register port's paths; the port
+paths, which the partitions' budgets bind, stay where the repair leaves them.
 
 6. Top clock tree
 =================

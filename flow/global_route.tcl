@@ -53,7 +53,18 @@ tee -file $report_dir/7_groute.before_repair.rpt {report_corner_summary 7_groute
 # The nets that repair touches are rerouted incrementally. Legalizing and
 # rerouting the repaired cells can cost a port path a few picoseconds again,
 # so a second round follows when the first leaves a miss.
-set setup_margin [env_or GROUTE_SETUP_MARGIN 30]
+#
+# The setup margin is the one that detailed routing consumes. The top's is
+# its own: in run R14 the top's register-port read mux, placed densely under
+# the walker's SRAMs, came out of detailed routing with 10 to 38% more
+# capacitance on its fan-out nets than the global-route estimate gave them
+# (coupling in the congested region), and lost 101.1 ps on table_index to
+# core_rdata. Its margin is derived again from that run, rounded up to 5 ps.
+if {$level eq "lewes_rpl"} {
+  set setup_margin [env_or GROUTE_SETUP_MARGIN_LEWES_RPL 105]
+} else {
+  set setup_margin [env_or GROUTE_SETUP_MARGIN 30]
+}
 set hold_margin  [env_or HOLD_MARGIN 10]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
