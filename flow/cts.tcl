@@ -164,9 +164,12 @@ set late_slack [env_or LATE_LEAF_SLACK 10]
 add_late_leaves cts_tree $late_slack {estimate_parasitics -placement}
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
 
-# The setup margin is left for global routing to consume. The fakeram
-# inputs ask for 50 ps of hold, which takes about one buffer on each.
-set setup_margin [env_or CTS_SETUP_MARGIN 40]
+# The setup margin is left for global routing to consume. It was 40 ps
+# until the closure run of 3729073, where the routes took 50.6 ps from the
+# input path fab_flit[141] to in_flit[141] (a hold buffer's net grew from
+# 14.5 to 24.8 fF), so it is derived again as 55 ps. The fakeram inputs ask
+# for 50 ps of hold, which takes about one buffer on each.
+set setup_margin [env_or CTS_SETUP_MARGIN 55]
 set hold_margin  [env_or HOLD_MARGIN 10]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
