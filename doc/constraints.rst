@@ -299,8 +299,9 @@ Stage        Variable                Margin   Covers
 ============ ======================= ======== ==================================
 Placement    ``PLACE_SETUP_MARGIN``  70       register and port paths (55 until
                                               R13, see below)
-Clock tree   ``CTS_SETUP_MARGIN``    40       ``sts_head[3]``, 36 ps; 45 at the
-                                              top from R14, see below
+Clock tree   ``CTS_SETUP_MARGIN``    55       ``in_flit[141]``, 50.6 ps in R16
+                                              (40 until then); 45 at the top
+                                              from R14, see below
 Global route ``GROUTE_SETUP_MARGIN`` 30       ``search_seq[2]``, 29 ps
 Global route ``GROUTE_SETUP_MARGIN`` 105      the top's own
 (top)        ``_LEWES_RPL``                   (``flow/global_route.tcl``):
@@ -380,6 +381,16 @@ top's own variable ``GROUTE_SETUP_MARGIN_LEWES_RPL`` so that the partition
 keeps its 30 ps. The stage-margin check reads a level's own variable first.
 The top's repairs at the margin reach the register port's paths; the port
 paths, which the partitions' budgets bind, stay where the repair leaves them.
+
+The closure run of commit 3729073 (R16) repeated R13's partition up to the
+tree, and its global route did not repeat R13's. Two endpoints that stood at
++44.7 and +49.0 ps after the tree's repair, above its 40 ps margin, read -5.9
+and -1.6 ps on the routes. The first is ``fab_flit[141]`` to ``in_flit[141]``,
+where the hold buffer after the port buffer drives both input registers and
+its net grew from 14.5 to 24.8 fF on the routes. Since the tree's repair
+leaves every endpoint above the margin alone, the margin is derived again from
+this loss as 55 ps. A trial from R16's placement with 55 ps read +19.3 ps on
+the routes (``runs/r16_partition_stopped.rst``).
 
 6. Top clock tree
 =================

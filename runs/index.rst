@@ -33,13 +33,14 @@ R12 rpl_link  8d34cd3 ECO, sign-off PASS +10.9    0.0       +1.9      0        0
 R13 rpl_link  c2272d1 GDS, sign-off PASS +23.2    0.0       +3.8      0        0     10,838
 R14 lewes_rpl d8d816a GDS, sign-off PASS +22.0    0.0       +2.9      0        0     74,872
 R15 lewes_rpl 3729073 GDS (trial)        +33.6    0.0       +5.3      0        0     74,914
+R16 rpl_link  3729073 ECO (stopped)      +9.9     0.0       +0.7      0        0     10,842
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
 R11's WNS is that of ``func``; its ``shift`` output paths miss by 454 ps (R11,
 section 3).
-R15's figures are the flow's own report of its final database; it ran no
-sign-off.
+R15's and R16's figures are the flow's own report of their final databases;
+neither finished a sign-off run.
 
 2. Records
 ==========
@@ -59,4 +60,5 @@ sign-off.
 * R13 Partition of the Closure make signoff (``r13_partition_final.rst``)
 * R14 Top of the Closure make signoff (``r14_top_final.rst``)
 * R15 Top Trial with Its Own Stage Margins (``r15_top_margins.rst``)
+* R16 Closure Run of 3729073, Stopped at the Partition (``r16_partition_stopped.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)
