@@ -34,6 +34,7 @@ R13 rpl_link  c2272d1 GDS, sign-off PASS +23.2    0.0       +3.8      0        0
 R14 lewes_rpl d8d816a GDS, sign-off PASS +22.0    0.0       +2.9      0        0     74,872
 R15 lewes_rpl 3729073 GDS (trial)        +33.6    0.0       +5.3      0        0     74,914
 R16 rpl_link  3729073 ECO (stopped)      +9.9     0.0       +0.7      0        0     10,842
+R17 rpl_link  c46689a GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -61,4 +62,5 @@ neither finished a sign-off run.
 * R14 Top of the Closure make signoff (``r14_top_final.rst``)
 * R15 Top Trial with Its Own Stage Margins (``r15_top_margins.rst``)
 * R16 Closure Run of 3729073, Stopped at the Partition (``r16_partition_stopped.rst``)
+* R17 Partition of the Closure make signoff (``r17_partition_final.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

@@ -82,7 +82,7 @@ clocks       latency 233 ps, skew 56 ps, port skew 34 ps, TT clock slew
              29.5 ps (60 ps)
 electrical   no slew, capacitance or fanout miss, every port buffered
 ir           0.44% (3.05 mV) against 1.0%
-power        39.9 mW at SS on the bench workload, 29.0 mW of it in SRAMs
+power        39.9 mW at TT on the bench workload, 29.0 mW of it in SRAMs
 drc, lvs     0 router markers, 0 judged DRC markers, pins traced
 goals        die area 18,097 um2 against 18,200 um2
 size         23,665 synthesized cells; 31,499 placed, utilization 61.9%
