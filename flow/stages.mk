@@ -223,11 +223,17 @@ $(BUILD)/lewes_rpl/8_route.spef $(BUILD)/lewes_rpl/final.spef: $(BUILD)/lewes_rp
 	$(call top_stage,flow/extract.tcl,extract_$*,STAGE=$*)
 
 # The partition's ECO script serves the top unchanged: it repairs on the
-# extracted parasitics and reroutes only the nets that changed.
+# extracted parasitics and reroutes only the nets that changed. The top's
+# second ECO then buffers the partition-pin nets over the slew limit and
+# routes the trunk again. A failed second ECO removes the first one's
+# database, so that the stage is run again whole.
 $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/8_route.spef \
-                              flow/eco_rpl_link.tcl $(TOP_FLOW)
+                              flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl $(TOP_FLOW)
 	$(call eco_attempts,lewes_rpl,$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl \
 	  TECH_TCL=flow/tech_lewes_rpl.tcl $(OPENROAD) -no_init -exit flow/eco_rpl_link.tcl)
+	$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl \
+	  $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/lewes_rpl/logs/9_eco_fix.log; rm -f $@; exit 1; }
 
 $(BUILD)/lewes_rpl/8_route.def: $(BUILD)/lewes_rpl/8_route.odb
 $(BUILD)/lewes_rpl/final.def: $(BUILD)/lewes_rpl/final.odb
