@@ -231,9 +231,15 @@ $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/
                               flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl $(TOP_FLOW)
 	$(call eco_attempts,lewes_rpl,$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl \
 	  TECH_TCL=flow/tech_lewes_rpl.tcl $(OPENROAD) -no_init -exit flow/eco_rpl_link.tcl)
-	$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl \
-	  $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/lewes_rpl/logs/9_eco_fix.log; rm -f $@; exit 1; }
+	@rm -f $(BUILD)/lewes_rpl/9_eco_fix.access_nets
+	@for attempt in 1 2 3 4; do \
+	  echo "second ECO of lewes_rpl, attempt $$attempt"; \
+	  $(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl \
+	    $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 && exit 0; \
+	  grep -q "FLW-0152" $(BUILD)/lewes_rpl/logs/9_eco_fix.log || break; \
+	  cp $(BUILD)/lewes_rpl/logs/9_eco_fix.log $(BUILD)/lewes_rpl/logs/9_eco_fix.attempt$$attempt.log; \
+	done; \
+	tail -n 40 $(BUILD)/lewes_rpl/logs/9_eco_fix.log; rm -f $@; exit 1
 
 $(BUILD)/lewes_rpl/8_route.def: $(BUILD)/lewes_rpl/8_route.odb
 $(BUILD)/lewes_rpl/final.def: $(BUILD)/lewes_rpl/final.odb
