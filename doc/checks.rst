@@ -295,53 +295,55 @@ which used these values, is in section 8.
 8. Results
 ==========
 
-The checks ran in the final ``make signoff`` (commit 127eb92) on the partition
-of R10 and the top of R11, after both sign-off runs. The table lists their
-figures.
+The checks ran after both sign-off runs of the closure ``make signoff``, on
+the partition of R17 (commit c46689a) and the top of R18 (commit 14b12c5).
+The table lists their figures.
 
 ================ ============================================== ======
 Check            Figures                                        Result
 ================ ============================================== ======
 scan, partition  8 chains of 458 or 459 flops, each ending on   pass
                  its lockup latch, 3,668 scan flops
-scan, top        chains 0 to 7 of 1,832 or 1,836 through the    pass
+scan, top        chains 0 to 7 of 1,833 or 1,837 through the    pass
                  four partitions, 8 to 11 of 337, 337, 338 and
-                 153, 15,837 scan flops
+                 153, 15,845 scan flops
 xprop            242 samples at each level, no X or Z           pass
-SLVT             5.74% partition, 0.67% top, 5.39% chip         pass
+SLVT             7.04% partition, 10.91% top, 7.31% chip        pass
 utilization      61.6% partition, 76.7% top                     pass
-IR share         partition VDD 0.40% VSS 0.39%, top VDD 0.87%   pass
-                 VSS 0.85%, sums 1.27% and 1.24%
-flat timing, SS  setup +4.5 ps, hold +23.5 ps, insertion        pass
-                 539 ps, skew 89 ps
-flat timing, FF  setup +176.1 ps, hold +4.9 ps, insertion       pass
-                 375 ps, skew 88 ps
-stage margins    partition fails (section 10), top holds every  fail
-                 margin with WNS above zero at every stage
-views            LEF, Liberty and SDC agree with GDS and own     pass
-                 timing to 0.00 ps, with the check's case
-                 analysis fix of f031f7f
-R and C, part.   global route C 0.993, delay -3.9% to +1.0%;    fail
-                 placement C 0.931, delay -9.3% to +3.8%
-R and C, top     global route C 1.156, delay -3.3% to +2.3%;    fail
-                 placement C 1.203, delay +7.9% to +21.1%
-trunk R and C    R 0.909, C 0.969 of the extracted              pass
+IR share         partition VDD 0.444% VSS 0.389%, top VDD       pass
+                 0.869% VSS 0.854%, sums 1.313% and 1.244%
+flat timing, SS  setup +2.3 ps, hold +7.5 ps, insertion         fail
+                 561.9 ps, skew 111.7 ps
+flat timing, FF  setup +169.3 ps, hold -13.5 ps, insertion      fail
+                 380.4 ps, skew 95.2 ps
+stage margins    both levels hold every margin with WNS above   pass
+                 zero at every stage
+views            LEF, Liberty and SDC agree with GDS and own    pass
+                 timing
+R and C, part.   global route C 1.018, delay -1.6% to +2.0%;    pass
+                 placement C 1.000, delay -2.6% to +4.9%
+R and C, top     global route C 1.023, delay -5.0% to +1.3%;    pass
+                 placement C 1.004, delay -6.4% to +0.9%
+trunk R and C    R 0.974, C 1.064 of the extracted              fail
 ================ ============================================== ======
 
-Flat insertion and skew meet 595 ps and 100 ps at both corners. The reset
-path into ``u_link3``'s synchronizer, which missed by 78 ps on R07, now meets
-its split bound, and the straight inputs meet hold with the partition's input
-budgets and the top's port buffers.
+Flat timing fails on the top's second ECO, which routed the trunk again and
+made the clock of ``u_link0`` and ``u_link1`` 23 to 32 ps later (R18). The
+worst flat skew runs from ``u_walker.s1_seq[10]`` to
+``u_link1/u_resend.g_control[14].passed_q``, and the flat hold miss at FF is
+``u_reg_port.u_irq_sync.stage1/SI``. The trunk check reads the routed
+database before the ECOs, whose trunk carries 6.4% less capacitance than the
+values fitted on R14 give it.
 
 The partition's stage table is listed below (setup WNS at SS in ps).
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
 ============ ========= ======== =============== ======== ============================
-placement    +9.0      55       -98.9 (tree)    107.9    margin short, WNS negative
-clock tree   +12.2     40       -20.6 (routes)  32.8     within margin, WNS negative
-global route +11.4     30       +6.5 (extract)  4.9      within margin
-ECO          +10.9     0        sign-off        .        met
+placement    +4.8      70       +1.6 (tree)     3.2      within margin
+clock tree   +7.8      55       +19.3 (routes)  -11.5    within margin
+global route +8.0      30       +16.4 (extract) -8.4     within margin
+ECO          +16.4     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
 The top's stage table is listed below.
@@ -349,18 +351,18 @@ The top's stage table is listed below.
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
 ============ ========= ======== =============== ======== ============================
-placement    +56.8     55       +26.0 (tree)    30.8     within margin
-clock tree   +31.8     40       +23.2 (routes)  8.6      within margin
-global route +27.3     30       +33.8 (extract) -6.5     within margin
-ECO          +33.8     0        sign-off        .        met
+placement    +78.8     70       +46.2 (tree)    32.6     within margin
+clock tree   +48.6     45       +8.6 (routes)   40.0     within margin
+global route +41.0     105      +52.8 (extract) -11.8    within margin
+ECO          +39.0     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
-At the partition the placement margin proved short: the clock gates' latency
-at placement covers the median gate, and the tree took 107.9 ps, so the margin
-that this run needs is 110 ps. No repair at the partition reached its own
-margin, since the worst endpoints at each stage are paths that its moves
-cannot shorten, and WNS went below zero before the next repair twice. At the
-top every margin held.
+No repair at the partition reached its own margin, since the worst endpoints
+after each repair are input paths that the port budgets bind. The margins
+protect the register paths, which reached them. The stage check reads WNS,
+so it sees a step's loss on the worst endpoint only: in R16 two endpoints
+above the tree's margin lost 50.6 ps each while WNS fell by 13.7 ps, and the
+check failed on the negative reading, not on the consumed margin.
 
 9. Failure tests
 ================
@@ -463,6 +465,23 @@ routing when the check was run on it. The placement repair stopped at
 clock-gate enable loss of section 5 of the constraints, which no placement
 margin covers. The rest of that build had not run.
 
+A margin is the default of its stage script. A level may have its own under
+``VARIABLE_LEVEL`` (the top's global-route margin is
+``GROUTE_SETUP_MARGIN_LEWES_RPL``), which the check reads first. The margins
+of the closure builds, and how each was derived, are in section 5 of the
+constraints. Their results are listed below.
+
+===== ========= ======================= =================================================
+Run   Level     Margins (ps)            Result
+===== ========= ======================= =================================================
+R13   partition 70, 40, 30              held
+R14   top       70, 40, 30              failed: routes took 101.1 ps, -70.2 ps before ECO
+R15   top       70, 45, 105             held (trial, no sign-off)
+R16   partition 70, 40, 30              failed: routes read -5.9 ps before their repair
+R17   partition 70, 55, 30              held
+R18   top       70, 45, 105             held
+===== ========= ======================= =================================================
+
 11. Hand-off views
 ==================
 
@@ -548,20 +567,15 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The stage margins fail at the partition (section 8): the placement margin
-  proved short (107.9 ps taken of 55 ps), and no repair reached its own margin.
-* The partition's placement-estimate capacitance is 0.931 of the extracted on
-  R10, beyond 5%. ``flow/layer_rc.tcl`` was fitted on an earlier build and was
-  not fitted again on R10.
-* At the top (R11) the layer values fitted on the partition put 15.6% too much
-  capacitance on the global-route estimate and 20.3% on the placement
-  estimate, whose path delays run up to 21.1% high. The top routes on M6 and
-  M7, which the partition's fit had no wire on. The check first crashed on
-  OpenSTA's unrelated-clock warning inside its JSON report, and read R11 once
-  that line was taken out.
-* The ``check-tests`` cases were not run on the final databases in this run.
+* The top's hold after its second ECO: sign-off misses by 22.4 ps at FF and
+  7.7 ps at TT, and flat timing by 13.5 ps at FF (R18).
+* Flat skew at SS, 111.7 ps against 100 ps, from the same trunk reroute.
+* The trunk R and C check: capacitance 1.064 of the extracted on R18.
+* The ``check-tests`` cases: see section 9 for the run on the final
+  databases.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
 * Verilator has two states, so the scan simulation cannot show an X. A floating
   scan input reads as 0 and fails the pattern compare.
 * The reset check runs on RTL, not on the netlists.
+* The stage-margin check judges WNS, not each endpoint's loss (section 8).
