@@ -369,8 +369,13 @@ check failed on the negative reading, not on the consumed margin.
 
 ``make check-tests`` breaks an input for each check and requires the check to
 fail with the finding named. The broken inputs are made from the current build,
-or kept in ``tests/cases/ir_share``. Its run on the databases of section 8
-passed, with the results below.
+or kept in ``tests/cases/ir_share``. On the databases of section 8 (R17,
+R18) one line failed. The flat-timing case with the net to
+``u_link2/core_clk`` scaled failed its check, but on the build's own skew miss
+to ``u_link1`` (111.7 ps), so the line that requires the finding to name
+``u_link2`` failed and ``make`` stopped there. Run again with ``make -i``,
+every other line passed. The results below are those of the earlier run on
+R10 and R11.
 
 ==================== ========================================================= ===================================================
 Check                Broken input                                              Failure seen
@@ -571,8 +576,8 @@ copies, not through make, and the LEF and SDC parts were not run again.
   7.7 ps at TT, and flat timing by 13.5 ps at FF (R18).
 * Flat skew at SS, 111.7 ps against 100 ps, from the same trunk reroute.
 * The trunk R and C check: capacitance 1.064 of the extracted on R18.
-* The ``check-tests`` cases: see section 9 for the run on the final
-  databases.
+* ``check-tests`` on R17 and R18: the flat-timing case cannot show its own
+  finding while the build itself misses flat skew (section 9).
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
 * Verilator has two states, so the scan simulation cannot show an X. A floating
