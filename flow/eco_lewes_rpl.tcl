@@ -99,25 +99,133 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 
 # The incremental router of the first ECO takes the trunk's fixed wires at
-# the default width: in R18 it ran a rerouted net along a 0.096 um trunk
-# wire on M6 and shorted the two. The trunk is therefore routed again here,
-# with its rule, around the first ECO's wires.
-set rerouted 0
+# the default width: in R18 it ran a rerouted net on the next M6 track along
+# a 0.096 um trunk wire, and the two touched. Routing the trunk again, as a
+# first version of this stage did, moved the west branch 23 to 32 ps later
+# and broke hold at u_link0 and u_link1 (R18). The trunk therefore keeps its
+# wires, and every other net with a wire on M6 or M7 closer to a trunk wire
+# than the wide wire's spacing (0.072 um, from the layer's spacing table) is
+# routed again, as are the nets whose pins this stage changed.
+set trunk_layers {M6 M7}
+set wide_spacing [to_dbu 0.072]
+
+# Boxes of a net's wires on the trunk's layers, from odb's own shapes, which
+# carry the rule's width. A via counts with its whole outline.
+proc trunk_layer_boxes {net layers} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set names [list [[$shape getTechLayer] getName]]
+      }
+      foreach name $names {
+        if {$name in $layers} {
+          lappend boxes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Trunk boxes in bins of 10 um, so that each box of another net is compared
+# with the trunk wires near it only
+set bin [to_dbu 10]
+set trunk_bins [dict create]
+set trunk_boxes 0
 set trunk_nets 0
+foreach net [[block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {[$net isSpecial] || $rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  incr trunk_nets
+  foreach box [trunk_layer_boxes $net $trunk_layers] {
+    lassign $box name x0 y0 x1 y1
+    for {set bx [expr {($x0 - $wide_spacing) / $bin}]} {$bx <= ($x1 + $wide_spacing) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $wide_spacing) / $bin}]} {$by <= ($y1 + $wide_spacing) / $bin} {incr by} {
+        dict lappend trunk_bins "$name,$bx,$by" $box
+      }
+    }
+    incr trunk_boxes
+  }
+}
+if {$trunk_nets == 0 || $trunk_boxes == 0} {
+  utl::error FLW 156 "no trunk-rule wires found on $trunk_layers"
+}
+
+# A net is too close when the gap between one of its boxes and a trunk box
+# on the same layer is under the spacing, in both directions at once
+proc near_trunk {net} {
+  foreach box [trunk_layer_boxes $net $::trunk_layers] {
+    lassign $box name x0 y0 x1 y1
+    for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+      for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+        if {![dict exists $::trunk_bins "$name,$bx,$by"]} {
+          continue
+        }
+        foreach trunk_box [dict get $::trunk_bins "$name,$bx,$by"] {
+          lassign $trunk_box - tx0 ty0 tx1 ty1
+          set gap_x [expr {max($tx0 - $x1, $x0 - $tx1)}]
+          set gap_y [expr {max($ty0 - $y1, $y0 - $ty1)}]
+          if {$gap_x < $::wide_spacing && $gap_y < $::wide_spacing} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The nets to route again get a rule of their own: the default width, and
+# on M6 and M7 a spacing of 0.128 um from the router's reading of any wire.
+# Since the router reads a trunk wire 0.032 um too narrow on each side,
+# that keeps them at least three tracks from a trunk wire's centre, 0.064
+# um clear of its real edge against the 0.072 um of the table; at two tracks
+# they would be 0.064 um apart.
+create_ndr -name eco_trunk_clear -spacing {M6 0.128 M7 0.128} -width {M6 0.032 M7 0.032}
+
+set rerouted 0
+set near 0
 foreach net [[block] getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set rule [$net getNonDefaultRule]
-  set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    continue
+  }
   set changed [expr {![dict exists $signatures [$net getName]]
                      || [dict get $signatures [$net getName]] ne [net_signature $net]}]
-  if {($trunk || $changed) && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set close [expr {!$changed && [near_trunk $net]}]
+  if {$changed || $close} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$rule eq "NULL"} {
+      assign_ndr -ndr eco_trunk_clear -net [$net getName]
+    }
+    incr rerouted
+    incr near $close
   }
-  incr rerouted [expr {$trunk || $changed}]
-  incr trunk_nets $trunk
 }
+utl::info FLW 157 "$trunk_nets trunk-rule nets kept with $trunk_boxes boxes on $trunk_layers; $near other nets closer than the wide spacing"
 
 # Nets that stopped an earlier attempt with DRT-1231
 set access_nets_file $build_dir/9_eco_fix.access_nets
@@ -136,8 +244,11 @@ foreach name $access_nets {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr eco_trunk_clear -net [$net getName]
+  }
 }
-utl::info FLW 151 "$rerouted nets to route again, $trunk_nets of them on the trunk rule, [llength $access_nets] for pin access"
+utl::info FLW 151 "$rerouted nets to route again, $near of them beside the trunk, [llength $access_nets] for pin access"
 
 global_route -end_incremental -congestion_report_file $report_dir/9_eco_fix.congestion.rpt
 

@@ -225,7 +225,8 @@ $(BUILD)/lewes_rpl/8_route.spef $(BUILD)/lewes_rpl/final.spef: $(BUILD)/lewes_rp
 # The partition's ECO script serves the top unchanged: it repairs on the
 # extracted parasitics and reroutes only the nets that changed. The top's
 # second ECO then buffers the partition-pin nets over the slew limit and
-# routes the trunk again. A failed second ECO removes the first one's
+# routes again, clear of the trunk, the nets that the first ECO's router ran
+# too close to a trunk wire. A failed second ECO removes the first one's
 # database, so that the stage is run again whole.
 $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/8_route.spef \
                               flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl $(TOP_FLOW)
