@@ -159,7 +159,7 @@ check-tests:
 	! $(PYTHON) checks/ir_share.py --report rpl_link=$(IR_CASES)/partition_within.json \
 	  --report lewes_rpl=$(IR_CASES)/top_unparsed.json > $(BROKEN)/ir_unparsed.log
 	grep -q "^FAIL: cannot run: .*drop/VDD gives no drop" $(BROKEN)/ir_unparsed.log
-	$(PYTHON) checks/scale_net.py --spef $(SPEF_lewes_rpl) --pin u_link2:core_clk --factor 50 \
+	$(PYTHON) checks/scale_net.py --spef $(SPEF_lewes_rpl) --pin u_link2:core_clk --total-ff 300 \
 	  --out $(BROKEN)/slow_link2.spef > $(BROKEN)/scale_net.log
 	! $(PYTHON) checks/flat_timing.py --top $(DB_lewes_rpl) --top-spef $(BROKEN)/slow_link2.spef \
 	  --partition $(HANDOFF_LINK)/final.v --partition-spef '$(HANDOFF_LINK)/rpl_link_{corner}.spef' --corners ss \

@@ -10,7 +10,9 @@ import sys
 parser = argparse.ArgumentParser(description="Scale every capacitance of the net that reaches one instance pin")
 parser.add_argument("--spef", required=True)
 parser.add_argument("--pin", required=True, help="instance:pin, as SPEF writes it (u_link2:core_clk)")
-parser.add_argument("--factor", type=float, required=True)
+amount = parser.add_mutually_exclusive_group(required=True)
+amount.add_argument("--factor", type=float, help="factor on every capacitance of the net")
+amount.add_argument("--total-ff", type=float, help="total capacitance to reach, in fF, whatever the net holds")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -37,10 +39,18 @@ for start in starts:
 if len(hits) != 1:
     sys.exit(f"scale_net.py: {len(hits)} nets reach {args.pin} in {args.spef}, expected 1")
 
-# Ground and coupling values, and the total on the *D_NET line
+# Ground and coupling values, and the total on the *D_NET line. A total in
+# fF is turned into a factor with the file's capacitance unit.
 start, end = hits[0]
 _, net, total = lines[start].split()[:3]
 total = float(total)
+unit = next((" ".join(line.split()[1:]) for line in lines if line.startswith("*C_UNIT ")), "?")
+if args.total_ff is not None:
+    unit_match = re.match(r"^([0-9.eE+-]+)\s*(PF|FF)$", unit.upper())
+    if not unit_match or total <= 0:
+        sys.exit(f"scale_net.py: cannot scale to {args.total_ff} fF with unit '{unit}' and total {total}")
+    unit_ff = float(unit_match.group(1)) * (1000.0 if unit_match.group(2) == "PF" else 1.0)
+    args.factor = args.total_ff / (total * unit_ff)
 lines[start] = f"*D_NET {net} {total * args.factor:g}"
 section = None
 for number in range(start + 1, end):
@@ -53,7 +63,6 @@ for number in range(start + 1, end):
         words[-1] = f"{float(words[-1]) * args.factor:g}"
         lines[number] = " ".join(words)
 
-unit = next((" ".join(line.split()[1:]) for line in lines if line.startswith("*C_UNIT ")), "?")
 with open(args.out, "w") as stream:
     stream.write("\n".join(lines))
 print(f"scale_net.py: net {name_map.get(net, net)} at {args.pin}: {total:g} to "
