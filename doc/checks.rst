@@ -295,9 +295,12 @@ which used these values, is in section 8.
 8. Results
 ==========
 
-The checks ran after both sign-off runs of the closure ``make signoff``, on
-the partition of R17 (commit c46689a) and the top of R18 (commit 14b12c5).
-The table lists their figures.
+The checks ran on the closure build of commit 31a0962, the partition of R19
+and the top of R20, after both sign-off runs (``make -k`` of every check but
+``check-ir``, which ran once the top's sign-off report was written). The
+table lists their figures. The partition's figures equal R17's, and the
+top's equal R18's up to its routed stage, since both builds repeat those of
+c46689a at 12 threads.
 
 ================ ============================================== ======
 Check            Figures                                        Result
@@ -312,10 +315,10 @@ SLVT             7.04% partition, 10.91% top, 7.31% chip        pass
 utilization      61.6% partition, 76.7% top                     pass
 IR share         partition VDD 0.444% VSS 0.389%, top VDD       pass
                  0.869% VSS 0.854%, sums 1.313% and 1.244%
-flat timing, SS  setup +2.3 ps, hold +7.5 ps, insertion         fail
-                 561.9 ps, skew 111.7 ps
-flat timing, FF  setup +169.3 ps, hold -13.5 ps, insertion      fail
-                 380.4 ps, skew 95.2 ps
+flat timing, SS  setup +9.7 ps, hold +25.0 ps, insertion         pass
+                 531.1 ps, skew 81.0 ps
+flat timing, FF  setup +177.1 ps, hold +6.4 ps, insertion       pass
+                 355.4 ps, skew 69.6 ps
 stage margins    both levels hold every margin with WNS above   pass
                  zero at every stage
 views            LEF, Liberty and SDC agree with GDS and own    pass
@@ -327,13 +330,14 @@ R and C, top     global route C 1.023, delay -5.0% to +1.3%;    pass
 trunk R and C    R 0.974, C 1.064 of the extracted              fail
 ================ ============================================== ======
 
-Flat timing fails on the top's second ECO, which routed the trunk again and
-made the clock of ``u_link0`` and ``u_link1`` 23 to 32 ps later (R18). The
-worst flat skew runs from ``u_walker.s1_seq[10]`` to
-``u_link1/u_resend.g_control[14].passed_q``, and the flat hold miss at FF is
-``u_reg_port.u_irq_sync.stage1/SI``. The trunk check reads the routed
-database before the ECOs, whose trunk carries 6.4% less capacitance than the
-values fitted on R14 give it.
+Flat timing passes now that the top's second ECO keeps the trunk's wires
+(R20). On R18, whose second ECO routed the trunk again, it failed at SS on
+111.7 ps of skew to ``u_link1`` and at FF on 13.5 ps of hold. The trunk check
+reads the routed database before the ECOs, whose trunk carries 6.4% less
+capacitance than the values fitted on R14 give it. It fails on R18 and R20
+alike, since their routed stages are the same; refitting on this build
+changes the top's tree, and the build that would judge the new values was
+not run (section 12).
 
 The partition's stage table is listed below (setup WNS at SS in ps).
 
@@ -354,7 +358,7 @@ Stage        WNS after Margin   Next, before    Consumed Result
 placement    +78.8     70       +46.2 (tree)    32.6     within margin
 clock tree   +48.6     45       +8.6 (routes)   40.0     within margin
 global route +41.0     105      +52.8 (extract) -11.8    within margin
-ECO          +39.0     0        sign-off        .        met
+ECO          +47.6     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
 No repair at the partition reached its own margin, since the worst endpoints
@@ -369,13 +373,15 @@ check failed on the negative reading, not on the consumed margin.
 
 ``make check-tests`` breaks an input for each check and requires the check to
 fail with the finding named. The broken inputs are made from the current build,
-or kept in ``tests/cases/ir_share``. On the databases of section 8 (R17,
-R18) one line failed. The flat-timing case with the net to
-``u_link2/core_clk`` scaled failed its check, but on the build's own skew miss
-to ``u_link1`` (111.7 ps), so the line that requires the finding to name
-``u_link2`` failed and ``make`` stopped there. Run again with ``make -i``,
-every other line passed. The results below are those of the earlier run on
-R10 and R11.
+or kept in ``tests/cases/ir_share``. On the databases of section 8 (R19,
+R20), at commit 1f77448, every line passed: each broken input failed its
+check with the finding named. The flat-timing case loads the net that
+reaches ``u_link2/core_clk`` to 300 fF. It scaled that net by 50 until
+then, which on R20 moved ``u_link2`` by 11 ps only, since the net holds
+0.36 fF behind the tap buffer under the partition's pin, and the check
+passed the copy; on R17 and R18 the build's own skew miss had hidden that.
+The findings below are those of the run on R10 and R11, where not stated
+otherwise.
 
 ==================== ========================================================= ===================================================
 Check                Broken input                                              Failure seen
@@ -390,9 +396,10 @@ SLVT                 ``checks/swap_flavour.tcl``: every LVT cell of the        `
 IR                   partition report at 1.4% on ``VDD``, top at 1.9%          ``VDD at rpl_link: 1.400%, above its share of
                                                                                1%`` and ``the levels' drops add up to 3.300%``
 IR                   a top report whose ``VDD`` item holds no drop             ``cannot run: ... drop/VDD gives no drop``
-flat timing          ``checks/scale_net.py``: the top SPEF with the            not run yet, see below
-                     capacitance of the net reaching ``u_link2/core_clk``
-                     scaled by 50
+flat timing          ``checks/scale_net.py``: the top SPEF with the            ``ss: core_clk skew 226.6 ps from
+                     capacitance of the net reaching ``u_link2/core_clk``      u_walker.s1_seq[10]$_DFF_P_/CLK to
+                     raised to 300 fF                                          u_link2/...passed_q$_DFF_P_/CLK, above 100 ps``
+                                                                               (R20)
 flat timing          a partition SPEF that does not exist                      ``cannot run: partition SPEF of ss ... is
                                                                                missing`` (run by hand)
 wire R and C         ``flow/layer_rc.tcl`` with every R and C scaled by        ``checked global_routing: total net capacitance
@@ -411,12 +418,11 @@ failure above comes from the figures alone, and the same holds for the stage
 margin case ``within``. The lines of the two new checks were run alone, the
 view lines on the R06 and R07 views in a folder of their own.
 
-The flat lines of ``check-tests`` need the top's final database and have not
-run. On the partition alone, ``scale_net.py`` scaled the net reaching
-``clkbuf_4_0_0_core_clk/A`` by 20 (8.3 fF to 165 fF), and the check failed
-with ``ss: core_clk skew 150.7 ps from nak_map[15]$_DFF_P_/CLK to
-u_ports.skid_word[170]$_DFF_P_/CLK, above 100 ps``, besides the setup miss
-that the late quarter of the tree causes. The same views unscaled pass.
+Before the top's final database existed, ``scale_net.py`` scaled the net
+reaching ``clkbuf_4_0_0_core_clk/A`` of the partition alone by 20 (8.3 fF to
+165 fF), and the check failed with ``ss: core_clk skew 150.7 ps from
+nak_map[15]$_DFF_P_/CLK to u_ports.skid_word[170]$_DFF_P_/CLK, above
+100 ps``. The same views unscaled pass.
 
 10. Stage setup margins
 =======================
@@ -485,6 +491,8 @@ R15   top       70, 45, 105             held (trial, no sign-off)
 R16   partition 70, 40, 30              failed: routes read -5.9 ps before their repair
 R17   partition 70, 55, 30              held
 R18   top       70, 45, 105             held
+R19   partition 70, 55, 30              held (R17's figures)
+R20   top       70, 45, 105             held (R18's figures, ECO +47.6)
 ===== ========= ======================= =================================================
 
 11. Hand-off views
@@ -572,12 +580,14 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The top's hold after its second ECO: sign-off misses by 22.4 ps at FF and
-  7.7 ps at TT, and flat timing by 13.5 ps at FF (R18).
-* Flat skew at SS, 111.7 ps against 100 ps, from the same trunk reroute.
-* The trunk R and C check: capacitance 1.064 of the extracted on R18.
-* ``check-tests`` on R17 and R18: the flat-timing case cannot show its own
-  finding while the build itself misses flat skew (section 9).
+* The trunk R and C check: capacitance 1.064 of the extracted on the routed
+  top of R18 and R20, with the values fitted on R14. The trunk's route, and
+  with it its capacitance per micrometre, differs between builds; a refit
+  changes the tree that it is judged on, and no build has yet been made
+  with values fitted on R20. Fitted on R20's routed top (``flow/fit_rc.py
+  trunk``, not committed), the trunk reads 15.418 ohm/um and 0.1172 fF/um,
+  against 15.656 ohm/um and 0.1244 fF/um on R14, over the same 1,012 um of
+  Steiner length.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
 * Verilator has two states, so the scan simulation cannot show an X. A floating

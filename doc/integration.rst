@@ -25,8 +25,8 @@ The outlines are given below. The top is a 4:1 rectangle.
 ========= ====================== =========================== ======================
 Level     Die (um)               Run                          Closure build
 ========= ====================== =========================== ======================
-top       651.804 x 163.080      R07                          651.804 x 163.080 (R11)
-partition 146.988 x 123.120      R06                          146.988 x 123.120 (R12)
+top       651.804 x 163.080      R07                          651.804 x 163.080 (R20)
+partition 146.988 x 123.120      R06                          146.988 x 123.120 (R19)
 ========= ====================== =========================== ======================
 
 Pins on the north and south edges are on M5, and pins on the west and east
@@ -54,8 +54,8 @@ because their drops add. The shares and the sign-off figures are listed below.
 ========= ====== ============================ ============================
 Level     Share  Sign-off drop (R06, R07)     Closure build
 ========= ====== ============================ ============================
-partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.40%, VSS 0.39% (R12)
-top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R11)
+partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.44%, VSS 0.39% (R19)
+top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R20)
 ========= ====== ============================ ============================
 
 The drops assume 3.0 mW per 64x256 SRAM, 1.2 mW per 256x32, 2.5 mW for the
@@ -73,21 +73,22 @@ path arcs.
 
 The partition's ``core_clk`` insertion, the earliest and latest arrival at its
 register clock pins without derates, is given below for each corner. It was
-read from the R06 database by the hand-off view check.
+read from the hand-off views of the closure build (R19) by the hand-off view
+check (``make check-views``).
 
 ====== ============= ============= ==========
 Corner Earliest (ps) Latest (ps)   Skew (ps)
 ====== ============= ============= ==========
-SS     161.6         222.5         60.9
-TT     125.4         173.3         47.9
-FF     104.7         146.0         41.3
+SS     175.6         240.5         64.9
+TT     137.1         183.8         46.7
+FF     114.2         152.3         38.1
 ====== ============= ============= ==========
 
-Across both levels, flat, with the 5% late derate, R07 gives 507 ps insertion
-and 89 ps skew at SS. In R11 the mean arrival at the top's own ``core_clk``
-registers is 447 ps at SS, 341 ps at TT and 280 ps at FF, with 40 ps of skew
-at SS, and the flat figures are those of the Lewes-RPL Project Checks,
-section 8.
+Across both levels, flat, with the 5% late derate, the closure build (R20)
+gives 531.1 ps insertion and 81.0 ps skew at SS, and 355.4 ps and 69.6 ps at
+FF (Lewes-RPL Project Checks, section 8). In R20 sign-off reads the top's
+``core_clk`` latency as 448 ps at SS, 342 ps at TT and 281 ps at FF, with
+61 ps of skew, and ``reg_clk`` as 264 ps at SS.
 
 5. Port budgets
 ===============

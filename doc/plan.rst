@@ -261,10 +261,18 @@ Margin                         70 ps     to the 595 ps limit
 
 Across both levels R07 measured 507 ps of insertion and 89 ps of skew on
 extracted parasitics. The tree described here, with the trunk rule of 0.096 um
-and the split leaves, gives 489.8 ps and 64.0 ps at global routing on the
-floorplan of section 6.2, with the trunk's wire R and C fitted to R07's
-extracted trunk (Lewes-RPL Constraints, section 6). It has not yet been routed
-to extraction.
+and the split leaves, gave 489.8 ps and 64.0 ps at global routing on the
+floorplan of section 6.2, and the routed and extracted closure build of
+31a0962 gives 531.1 ps and 81.0 ps at SS, 355.4 ps and 69.6 ps at FF (R20,
+``make check-flat-timing``). The trunk's wire R and C are fitted to an
+extracted trunk (Lewes-RPL Constraints, section 6).
+
+The trunk keeps its routes through both ECOs of the top. The incremental
+router reads a trunk wire at the default width, so the second ECO finds the
+nets that the first one ran closer to a trunk wire than the wide wire's
+spacing of 0.072 um and routes them again under a rule of 0.128 um spacing
+on M6 and M7 (``flow/eco_lewes_rpl.tcl``). Routing the trunk itself again,
+as R18 did, moved the west branch 23 to 32 ps and broke hold.
 
 5.2 Scan
 --------
@@ -462,8 +470,9 @@ estimates.
 Every wire estimate before extraction uses per-layer R and C fitted to OpenRCX
 (Lewes-RPL Project Checks, section 7), and the top's clock wires use the
 trunk's own fitted values. Placement, the clock tree and global routing repair
-setup to margins of 55, 40 and 30 ps, which the next stage consumes, and slew
-and capacitance with a 20% margin. The margins are derived in the Lewes-RPL
+setup to margins of 70, 55 and 30 ps at the partition and 70, 45 and 105 ps at
+the top, which the next stage consumes, and slew and capacitance with a 20%
+margin. The margins are derived in the Lewes-RPL
 Constraints, section 5.
 
 The partition's flow also shifts two groups of clock pins. At placement every

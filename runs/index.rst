@@ -36,14 +36,18 @@ R15 lewes_rpl 3729073 GDS (trial)        +33.6    0.0       +5.3      0        0
 R16 rpl_link  3729073 ECO (stopped)      +9.9     0.0       +0.7      0        0     10,842
 R17 rpl_link  c46689a GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
 R18 lewes_rpl 14b12c5 ECO 2, sign-off    +39.0    0.0       -22.4     0        0     74,913
+R19 rpl_link  31a0962 GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
+R20 lewes_rpl 31a0962 GDS, sign-off PASS +47.6    0.0       +3.9      0        0     74,913
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
 R11's WNS is that of ``func``; its ``shift`` output paths miss by 454 ps (R11,
 section 3).
 R15's and R16's figures are the flow's own report of their final databases;
-neither finished a sign-off run. R18's area is that of its routed stage,
-before the ECOs.
+neither finished a sign-off run. R18's and R20's areas are those of their
+routed stage, before the ECOs. R19 and R20 ran at commit 4d25530 up to the
+top's routed stage and at 31a0962 from its ECOs on, in one checkout; the two
+commits differ only in the top's second ECO.
 
 2. Records
 ==========
@@ -66,4 +70,6 @@ before the ECOs.
 * R16 Closure Run of 3729073, Stopped at the Partition (``r16_partition_stopped.rst``)
 * R17 Partition of the Closure make signoff (``r17_partition_final.rst``)
 * R18 Top of the Closure make signoff (``r18_top_final.rst``)
+* R19 Partition of the Closure Build of 31a0962 (``r19_partition_final.rst``)
+* R20 Top of the Closure Build of 31a0962 (``r20_top_final.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

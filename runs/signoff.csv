@@ -8,14 +8,14 @@ lewes_rpl,core_area_um2,97608.4
 lewes_rpl,die_area_um2,106296
 lewes_rpl,excepted_endpoints,624
 lewes_rpl,exceptions,21
-lewes_rpl,hold_slack_ns,-0.022364
+lewes_rpl,hold_slack_ns,0.003907
 lewes_rpl,max_delays_ns,18.218
 lewes_rpl,period_ns,0.909
-lewes_rpl,power_mw,172.7
-lewes_rpl,setup_slack_ns,0.039001
+lewes_rpl,power_mw,172.69
+lewes_rpl,setup_slack_ns,0.047621
 lewes_rpl,synth_cells,4789
 lewes_rpl,timed_endpoints,9976
-lewes_rpl,wire_length_um,232071
+lewes_rpl,wire_length_um,232124
 rpl_link,bench_link_gbps,281.63
 rpl_link,bench_measure_end_ns,19495.8
 rpl_link,bench_measure_start_ns,4951.78
