@@ -97,6 +97,11 @@ mutants      29 of 30, 20 of 20 in control logic
 levels       passed, against R19
 ============ ===========================================================
 
+``signoff run signoff/lewes_rpl.toml --release -j 6`` on the same build, in
+a folder of its own, gives **SIGNOFF PASS** with 30 checks passed (record
+among them, comparing the figures with ``runs/signoff.csv``) and frozen,
+antenna, rebuilt and faults not applicable.
+
 The worst setup path at SS runs from ``table_index[5]`` to
 ``core_rdata[11]`` (+47.6 ps), the register port's read path. The worst
 hold path at FF runs from ``adp0_tx_ready`` to ``u_link0`` (+3.9 ps), one

@@ -61,7 +61,7 @@ checks from `make -k checks` on the same folder.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | PASS (29 checks, lock included); `--release` passes | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included); `--release` passes | [R20](runs/r20_top_final.rst) | 31a0962 |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included); `--release` passes (30) | [R20](runs/r20_top_final.rst) | 31a0962 |
 | Partition setup and hold, sign-off | 0 ps or better | +16.8 ps (SS), +1.4 ps (FF) | [R19](runs/r19_partition_final.rst) | 31a0962 |
 | Top setup and hold, sign-off, func | 0 ps or better | +47.6 ps (SS), +3.9 ps (FF) | [R20](runs/r20_top_final.rst) | 31a0962 |
 | Top setup, sign-off, shift | 0 ps or better | +4,448.6 ps at SS | [R20](runs/r20_top_final.rst) | 31a0962 |
