@@ -101,15 +101,22 @@ ci:
 	bash .ci/run
 
 # The top's levels check reads the partition's run, so the partition is built
-# and signed off first. Every step runs whatever an earlier one gave, and the
-# target fails if any of them did.
-SIGNOFF_FLAGS ?= --record
+# and signed off first. Its sign-off runs on SIGNOFF_PARTITION_CORES cores
+# beside the top's build, which takes NUM_THREADS, and the top's sign-off waits
+# for it. Every step runs whatever an earlier one gave, and the target fails
+# if any of them did.
+SIGNOFF_FLAGS           ?= --record
+SIGNOFF_PARTITION_CORES ?= 3
 
 signoff:
 	$(MAKE) handoff-rpl_link
-	status=0; \
-	signoff run signoff/rpl_link.toml $(SIGNOFF_FLAGS) || status=1; \
-	{ $(MAKE) gds-lewes_rpl final-lewes_rpl && signoff run signoff/lewes_rpl.toml $(SIGNOFF_FLAGS); } || status=1; \
+	status=0; top=0; \
+	signoff run signoff/rpl_link.toml -j $(SIGNOFF_PARTITION_CORES) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff_rpl_link.log 2>&1 & partition=$$!; \
+	$(MAKE) gds-lewes_rpl final-lewes_rpl || top=1; \
+	wait $$partition || status=1; \
+	cat $(BUILD)/signoff_rpl_link.log; \
+	if [ $$top = 0 ]; then signoff run signoff/lewes_rpl.toml $(SIGNOFF_FLAGS) || status=1; else status=1; fi; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

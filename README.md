@@ -127,7 +127,7 @@ abstract of the partition, and the floorplan check of both levels.
 | `make handoff-rpl_link` | the partition routed, its ECO, GDS and hand-off views (about 70 minutes at 8 threads) |
 | `make final-lewes_rpl gds-lewes_rpl` | the top routed to GDS on the partition's hand-off (about 40 minutes) |
 | `make views` | the hand-off views of both levels: GDS (the top's with the partitions merged), LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from an empty `build/`, `signoff run --record` of the partition and then the top, and `make checks` |
+| `make signoff` | everything above from an empty `build/`: `signoff run --record` of the partition on 3 cores beside the top's build, then of the top, then `make checks` |
 | `make checks` | scan shift, four-state reset, SLVT, IR share, flat timing, stage margins, views, wire R and C, trunk R and C |
 | `make check-tests` | each own check run on a broken input, where it must fail |
 | `make rc-fit`, `make trunk-fit` | fit the wire and trunk R and C again from a routed build |
