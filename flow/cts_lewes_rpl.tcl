@@ -334,10 +334,12 @@ tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
 
 # The setup margin is the one that global routing consumes: 40 ps as
 # derived for both levels (doc/constraints.rst), raised to 45 ps at the top
-# after run R14, where global routing consumed 42.7 ps of it. Hold repair
+# after run R14, where global routing consumed 42.7 ps of it, and to 55 ps
+# after run R22, where it consumed 52.7 ps at core_rdata[19] once the trunk's
+# refitted R and C had lowered the tree stage's clock estimate. Hold repair
 # may add buffers for up to 40% of the cells, since fab_valid and
 # adp_tx_ready are padded here for the partitions.
-set setup_margin [env_or CTS_SETUP_MARGIN 45]
+set setup_margin [env_or CTS_SETUP_MARGIN 55]
 set hold_margin  [env_or HOLD_MARGIN 10]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
