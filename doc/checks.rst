@@ -295,49 +295,48 @@ which used these values, is in section 8.
 8. Results
 ==========
 
-The checks ran on the closure build of commit 31a0962, the partition of R19
-and the top of R20, after both sign-off runs (``make -k`` of every check but
-``check-ir``, which ran once the top's sign-off report was written). The
-table lists their figures. The partition's figures equal R17's, and the
-top's equal R18's up to its routed stage, since both builds repeat those of
-c46689a at 12 threads.
+The checks ran in the one call of ``make signoff`` at commit 76ff871, after
+both sign-off runs, on the partition of R21 and the top of R22 (``make -k
+checks``). The table lists their figures. The partition's figures equal
+R17's and R19's, since its build repeats them at 12 threads.
 
 ================ ============================================== ======
 Check            Figures                                        Result
 ================ ============================================== ======
-scan, partition  8 chains of 458 or 459 flops, each ending on   pass
-                 its lockup latch, 3,668 scan flops
-scan, top        chains 0 to 7 of 1,833 or 1,837 through the    pass
-                 four partitions, 8 to 11 of 337, 337, 338 and
-                 153, 15,845 scan flops
-xprop            242 samples at each level, no X or Z           pass
-SLVT             7.04% partition, 10.91% top, 7.31% chip        pass
+scan, partition  8 chains of 458 or 459 flops, 3,668 flops      pass
+scan, top        chains 0 to 7 through the four partitions, 8   pass
+                 to 11 of 337, 337, 338 and 153, 15,845 scan
+                 flops
+xprop            both levels                                    pass
+SLVT             7.04% partition, 3.42% top, 6.79% chip         pass
 utilization      61.6% partition, 76.7% top                     pass
 IR share         partition VDD 0.444% VSS 0.389%, top VDD       pass
                  0.869% VSS 0.854%, sums 1.313% and 1.244%
-flat timing, SS  setup +9.7 ps, hold +25.0 ps, insertion         pass
-                 531.1 ps, skew 81.0 ps
-flat timing, FF  setup +177.1 ps, hold +6.4 ps, insertion       pass
-                 355.4 ps, skew 69.6 ps
-stage margins    both levels hold every margin with WNS above   pass
-                 zero at every stage
-views            LEF, Liberty and SDC agree with GDS and own    pass
-                 timing
-R and C, part.   global route C 1.018, delay -1.6% to +2.0%;    pass
-                 placement C 1.000, delay -2.6% to +4.9%
-R and C, top     global route C 1.023, delay -5.0% to +1.3%;    pass
-                 placement C 1.004, delay -6.4% to +0.9%
-trunk R and C    R 0.974, C 1.064 of the extracted              fail
+flat timing, SS  setup +10.6 ps, hold +21.7 ps, insertion        pass
+                 526.6 ps, skew 78.6 ps
+flat timing, FF  setup +170.8 ps, hold +8.2 ps, insertion       pass
+                 351.0 ps, skew 67.5 ps
+stage margins    partition holds; top's tree margin of 45 ps    fail
+                 proved short: 52.7 ps consumed, -3.6 ps at
+                 global route
+views, R and C   not ended when this was written                .
+trunk R and C    R 0.971, C 0.999 of the extracted              pass
+                 (``flow/fit_rc.py check-trunk`` on R22's
+                 routed stage, run apart from make)
 ================ ============================================== ======
 
-Flat timing passes now that the top's second ECO keeps the trunk's wires
-(R20). On R18, whose second ECO routed the trunk again, it failed at SS on
-111.7 ps of skew to ``u_link1`` and at FF on 13.5 ps of hold. The trunk check
-reads the routed database before the ECOs, whose trunk carries 6.4% less
-capacitance than the values fitted on R14 give it. It fails on R18 and R20
-alike, since their routed stages are the same; refitting on this build
-changes the top's tree, and the build that would judge the new values was
-not run (section 12).
+The stage-margin check fails at the top (R22, section 2). The trunk values
+fitted again on R20 set every clock wire's estimate at the tree stage, and
+lowered that stage's reading of the tree, while global routing read the same
+tree as R20 did; the register port's read path to ``core_rdata[19]`` lost
+52.7 ps from +49.1 ps. Commit 83e4cc3 derives the top's tree margin again
+as 55 ps, and the trial R23 from R22's placement consumed 32.8 ps of it and
+read +23.9 ps at global routing. The trunk check passes on R22 with the
+values fitted on R20, and on R23.
+
+On the closure build of 31a0962 (R19, R20) every check passed but the trunk
+check (R 0.974, C 1.064 with values fitted on R14); its figures are in the
+records R19 and R20 and in the history of this file.
 
 The partition's stage table is listed below (setup WNS at SS in ps).
 
@@ -350,15 +349,15 @@ global route +8.0      30       +16.4 (extract) -8.4     within margin
 ECO          +16.4     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
-The top's stage table is listed below.
+The top's stage table (R22) is listed below.
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
 ============ ========= ======== =============== ======== ============================
-placement    +78.8     70       +46.2 (tree)    32.6     within margin
-clock tree   +48.6     45       +8.6 (routes)   40.0     within margin
-global route +41.0     105      +52.8 (extract) -11.8    within margin
-ECO          +47.6     0        sign-off        .        met
+placement    +78.8     70       +46.7 (tree)    32.1     within margin
+clock tree   +49.1     45       -3.6 (routes)   52.7     negative, margin proved short
+global route +42.1     105      +7.9 (extract)  34.2     within margin
+ECO          +47.7     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
 No repair at the partition reached its own margin, since the worst endpoints
@@ -493,6 +492,10 @@ R17   partition 70, 55, 30              held
 R18   top       70, 45, 105             held
 R19   partition 70, 55, 30              held (R17's figures)
 R20   top       70, 45, 105             held (R18's figures, ECO +47.6)
+R21   partition 70, 55, 30              held (R17's figures)
+R22   top       70, 45, 105             failed: the clock tree's +49.1 ps read -3.6 ps
+                                        at global route (52.7 ps consumed)
+R23   top       70, 55, 105             held up to the first ECO (trial, no sign-off)
 ===== ========= ======================= =================================================
 
 11. Hand-off views
@@ -580,14 +583,15 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The trunk R and C check: capacitance 1.064 of the extracted on the routed
-  top of R18 and R20, with the values fitted on R14. The trunk's route, and
-  with it its capacitance per micrometre, differs between builds; a refit
-  changes the tree that it is judged on, and no build has yet been made
-  with values fitted on R20. Fitted on R20's routed top (``flow/fit_rc.py
-  trunk``, not committed), the trunk reads 15.418 ohm/um and 0.1172 fF/um,
-  against 15.656 ohm/um and 0.1244 fF/um on R14, over the same 1,012 um of
-  Steiner length.
+* The stage-margin check at the top, on R22: the tree's margin of 45 ps
+  proved short (52.7 ps consumed, -3.6 ps before the global-route repair).
+  The margin is 55 ps from commit 83e4cc3; the trial R23 held it, but no
+  ``make signoff`` of that commit has been run.
+* The trunk R and C check passes since the values were fitted again on R20
+  (R 0.971, C 0.999 on R22). The trunk values set every clock wire's
+  estimate at the tree stage, not only the trunk's, so a refit moves the
+  tree stage's reading of the whole tree and with it the loss that the tree
+  margin covers (R22, section 2).
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
 * Verilator has two states, so the scan simulation cannot show an X. A floating

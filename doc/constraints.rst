@@ -301,7 +301,8 @@ Placement    ``PLACE_SETUP_MARGIN``  70       register and port paths (55 until
                                               R13, see below)
 Clock tree   ``CTS_SETUP_MARGIN``    55       ``in_flit[141]``, 50.6 ps in R16
                                               (40 until then); 45 at the top
-                                              from R14, see below
+                                              from R14, 55 from R22, see
+                                              below
 Global route ``GROUTE_SETUP_MARGIN`` 30       ``search_seq[2]``, 29 ps
 Global route ``GROUTE_SETUP_MARGIN`` 105      the top's own
 (top)        ``_LEWES_RPL``                   (``flow/global_route.tcl``):
@@ -381,6 +382,18 @@ top's own variable ``GROUTE_SETUP_MARGIN_LEWES_RPL`` so that the partition
 keeps its 30 ps. The stage-margin check reads a level's own variable first.
 The top's repairs at the margin reach the register port's paths; the port
 paths, which the partitions' budgets bind, stay where the repair leaves them.
+
+The make signoff of commit 76ff871 (R22), whose tree was built with the
+trunk's R and C fitted again on R20, took the top's tree margin short.
+The trunk values set every clock wire's estimate at the tree stage, and
+the refitted ones made that stage read ``core_clk`` insertion at 476.6 ps
+and ``reg_clk`` at 305.3 ps, against 483.9 and 315.7 ps in R20, while
+global routing read the same tree as R20 did (488.4 against 488.6 ps, and
+348.5 against 348.0 ps). The register port's read path to
+``core_rdata[19]`` lost 52.7 ps from the tree's +49.1 ps and read -3.6 ps
+before the global-route repair. The top's tree margin is derived again from
+this loss as 55 ps. A trial from R22's placement with 55 ps read +23.9 ps
+before the global-route repair, 32.8 ps consumed (R23).
 
 The closure run of commit 3729073 (R16) repeated R13's partition up to the
 tree, and its global route did not repeat R13's. Two endpoints that stood at

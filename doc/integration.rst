@@ -25,8 +25,8 @@ The outlines are given below. The top is a 4:1 rectangle.
 ========= ====================== =========================== ======================
 Level     Die (um)               Run                          Closure build
 ========= ====================== =========================== ======================
-top       651.804 x 163.080      R07                          651.804 x 163.080 (R20)
-partition 146.988 x 123.120      R06                          146.988 x 123.120 (R19)
+top       651.804 x 163.080      R07                          651.804 x 163.080 (R22)
+partition 146.988 x 123.120      R06                          146.988 x 123.120 (R21)
 ========= ====================== =========================== ======================
 
 Pins on the north and south edges are on M5, and pins on the west and east
@@ -54,8 +54,8 @@ because their drops add. The shares and the sign-off figures are listed below.
 ========= ====== ============================ ============================
 Level     Share  Sign-off drop (R06, R07)     Closure build
 ========= ====== ============================ ============================
-partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.44%, VSS 0.39% (R19)
-top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R20)
+partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.44%, VSS 0.39% (R21)
+top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R22)
 ========= ====== ============================ ============================
 
 The drops assume 3.0 mW per 64x256 SRAM, 1.2 mW per 256x32, 2.5 mW for the
@@ -84,11 +84,13 @@ TT     137.1         183.8         46.7
 FF     114.2         152.3         38.1
 ====== ============= ============= ==========
 
-Across both levels, flat, with the 5% late derate, the closure build (R20)
-gives 531.1 ps insertion and 81.0 ps skew at SS, and 355.4 ps and 69.6 ps at
-FF (Lewes-RPL Project Checks, section 8). In R20 sign-off reads the top's
-``core_clk`` latency as 448 ps at SS, 342 ps at TT and 281 ps at FF, with
-61 ps of skew, and ``reg_clk`` as 264 ps at SS.
+Across both levels, flat, with the 5% late derate, the make signoff of
+76ff871 (R22) gives 526.6 ps insertion and 78.6 ps skew at SS, and 351.0 ps
+and 67.5 ps at FF (Lewes-RPL Project Checks, section 8). In R22 sign-off
+reads the top's ``core_clk`` latency as 444 ps at SS, 338 ps at TT and
+278 ps at FF, with 39 ps of skew, and ``reg_clk`` as 263 ps at SS. The
+closure build of 31a0962 (R20) gave 531.1 ps and 81.0 ps at SS, and 355.4 ps
+and 69.6 ps at FF.
 
 5. Port budgets
 ===============

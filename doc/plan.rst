@@ -262,8 +262,8 @@ Margin                         70 ps     to the 595 ps limit
 Across both levels R07 measured 507 ps of insertion and 89 ps of skew on
 extracted parasitics. The tree described here, with the trunk rule of 0.096 um
 and the split leaves, gave 489.8 ps and 64.0 ps at global routing on the
-floorplan of section 6.2, and the routed and extracted closure build of
-31a0962 gives 531.1 ps and 81.0 ps at SS, 355.4 ps and 69.6 ps at FF (R20,
+floorplan of section 6.2, and the routed and extracted make signoff of
+76ff871 gives 526.6 ps and 78.6 ps at SS, 351.0 ps and 67.5 ps at FF (R22,
 ``make check-flat-timing``). The trunk's wire R and C are fitted to an
 extracted trunk (Lewes-RPL Constraints, section 6).
 
@@ -470,7 +470,7 @@ estimates.
 Every wire estimate before extraction uses per-layer R and C fitted to OpenRCX
 (Lewes-RPL Project Checks, section 7), and the top's clock wires use the
 trunk's own fitted values. Placement, the clock tree and global routing repair
-setup to margins of 70, 55 and 30 ps at the partition and 70, 45 and 105 ps at
+setup to margins of 70, 55 and 30 ps at the partition and 70, 55 and 105 ps at
 the top, which the next stage consumes, and slew and capacitance with a 20%
 margin. The margins are derived in the Lewes-RPL
 Constraints, section 5.

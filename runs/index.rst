@@ -38,16 +38,22 @@ R17 rpl_link  c46689a GDS, sign-off PASS +16.8    0.0       +1.4      0        0
 R18 lewes_rpl 14b12c5 ECO 2, sign-off    +39.0    0.0       -22.4     0        0     74,913
 R19 rpl_link  31a0962 GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
 R20 lewes_rpl 31a0962 GDS, sign-off PASS +47.6    0.0       +3.9      0        0     74,913
+R21 rpl_link  76ff871 GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
+R22 lewes_rpl 76ff871 GDS, sign-off PASS +47.7    0.0       +4.4      0        0     74,883
+R23 lewes_rpl 83e4cc3 ECO 2 (trial)      +53.3    0.0       +0.8      0        .     74,911
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
 R11's WNS is that of ``func``; its ``shift`` output paths miss by 454 ps (R11,
 section 3).
 R15's and R16's figures are the flow's own report of their final databases;
-neither finished a sign-off run. R18's and R20's areas are those of their
+neither finished a sign-off run. R18's, R20's, R22's and R23's areas are those of their
 routed stage, before the ECOs. R19 and R20 ran at commit 4d25530 up to the
 top's routed stage and at 31a0962 from its ECOs on, in one checkout; the two
-commits differ only in the top's second ECO.
+commits differ only in the top's second ECO. R21 and R22 come from one call
+of ``make signoff`` in a fresh checkout. R23 is a trial of the top from R22's
+placement with the tree margin of 55 ps; its figures are the flow's own, and
+no sign-off run was made on it.
 
 2. Records
 ==========
@@ -72,4 +78,7 @@ commits differ only in the top's second ECO.
 * R18 Top of the Closure make signoff (``r18_top_final.rst``)
 * R19 Partition of the Closure Build of 31a0962 (``r19_partition_final.rst``)
 * R20 Top of the Closure Build of 31a0962 (``r20_top_final.rst``)
+* R21 Partition of the Make Signoff of 76ff871 (``r21_partition_final.rst``)
+* R22 Top of the Make Signoff of 76ff871 (``r22_top_final.rst``)
+* R23 Top Trial with a Tree Margin of 55 ps (``r23_top_margin.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

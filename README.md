@@ -14,9 +14,9 @@ because its own logic is only the walker, the register port and block, the
 reset synchronizers and the scan threading, and nothing was added to reach the
 early estimate of 15,000.
 
-![Top with the four partitions merged, below M5](runs/r20_lewes_rpl_gds.png)
+![Top with the four partitions merged, below M5](runs/r22_lewes_rpl_gds.png)
 
-The picture shows the top's GDS of R20 with the partitions' layouts merged, drawn
+The picture shows the top's GDS of R22 with the partitions' layouts merged, drawn
 below M5: the four partitions in a row, each with its four replay-buffer banks
 and metadata store, the table column between `u_link1` and `u_link2`, the
 north strip of fabric port buffers and the south strip with the walker,
@@ -24,27 +24,32 @@ register block and adapter port buffers.
 
 ## Status
 
-Both levels are **signed off** by the sign-off command; one project check,
-the clock trunk's R and C, fails, so not every target is met.
+Both levels are **signed off** by the sign-off command, from one call of
+`make signoff` in a fresh checkout of commit 76ff871 with `build/` empty:
+**SIGNOFF PASS** for the partition (R21, 28 checks) and for the top (R22, 29
+checks, lock and levels among them). One project check fails on that build,
+so not every target is met.
 
-The closure build of commit 31a0962, on a fresh checkout with `build/`
-empty, gave **SIGNOFF PASS** for the partition (R19, 29 checks) and for the
-top (R20, 29 checks), and `signoff run --release` passes at both levels on
-the same build. Its steps ran as separate calls of the make targets and of
-`signoff run` that `make signoff` chains, on one checkout, with no stage run
-twice (R20, section 1). The partition repeats R17 to the picosecond. The
-top's second ECO (`flow/eco_lewes_rpl.tcl`) now keeps the clock trunk's
-wires and routes again, clear of the trunk, only the nets that the first
-ECO's router ran too close to it; in R18 it routed the trunk again, which
-made the west branch 23 to 32 ps later and broke hold.
+The failing check is the stage-margin check at the top's clock tree. The
+tree's repair stopped at +49.1 ps against its margin of 45 ps, and global
+routing read -3.6 ps before its own repair (52.7 ps consumed, at the register
+port's read path to `core_rdata[19]`). The trunk R and C fitted again on R20,
+which that commit brought in, lowered the tree stage's clock estimate while
+global routing read the same tree as before (R22, section 2). Commit 83e4cc3
+derives the top's tree margin again as 55 ps. A trial from R22's placement
+with 55 ps (R23) consumed 32.8 ps and read +23.9 ps at global routing; no
+`make signoff` of 83e4cc3 has been run.
 
-Every project check of `make -k checks` passes on that build but the trunk
-R and C check: the trunk's capacitance per micrometre, fitted on R14, reads
-1.064 of the extracted on the routed top, beyond 5% (Lewes-RPL Project
-Checks, sections 8 and 12). Flat timing across both levels passes at SS and
-FF, and every stage margin holds at both levels.
+The trunk R and C check, which failed on R20 with values fitted on R14, passes
+on R22 (R 0.971, C 0.999) and on R23 (R 0.974, C 0.985).
 
-`signoff/pending` is empty: the trunk check is a project check, not a
+The other project checks of that call pass on R21 and R22: scan shift,
+four-state reset, SLVT, IR share, and flat timing across both levels at SS
+(skew 78.6 ps, hold +21.7 ps) and FF (hold +8.2 ps).
+The hand-off view, R and C fit and trunk checks of that call had not ended
+when this was written.
+
+`signoff/pending` is empty: the stage-margin check is a project check, not a
 sign-off item. The RTL was frozen at 0e5b40d. Its one later change writes
 the context write-back's constant last-valid bit in `rtl/rule_walker.sv`,
 because equiv and rtl failed on the SRAM input that synthesis tied high
@@ -54,36 +59,36 @@ because equiv and rtl failed on the SRAM input that synthesis tied high
 
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their typical-only
-abstract views and are estimates. Every figure comes from the closure build of
-commit 31a0962: the partition from R19, the top from R20, and the project
-checks from `make -k checks` on the same folder.
+abstract views and are estimates. Every figure comes from one call of `make
+signoff` at commit 76ff871: the partition from R21, the top from R22, and the
+project checks from the `make -k checks` of that call, on the same folder.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (29 checks, lock included); `--release` passes | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included); `--release` passes (30) | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Partition setup and hold, sign-off | 0 ps or better | +16.8 ps (SS), +1.4 ps (FF) | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Top setup and hold, sign-off, func | 0 ps or better | +47.6 ps (SS), +3.9 ps (FF) | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Top setup, sign-off, shift | 0 ps or better | +4,448.6 ps at SS | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 531.1 ps, 81.0 ps at SS; 355.4 ps, 69.6 ps at FF (flat setup +9.7 ps SS, hold +25.0 ps SS and +6.4 ps FF) | `make check-flat-timing` of R19 and R20 | 31a0962 |
-| Clock slew at TT, register pins | 60 ps | 26.9 ps (partition), 14.6 ps (top) | [R19](runs/r19_partition_final.rst), [R20](runs/r20_top_final.rst) | 31a0962 |
-| Static IR drop, partition | 1% | VDD 0.44%, VSS 0.39% | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.24% | `make check-ir` of R19 and R20 | 31a0962 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R20](runs/r20_top_final.rst) | 31a0962 |
-| SLVT share | at most 28% | 7.0% (partition), 10.9% (top), 7.3% (chip) | `make check-slvt` of R19 and R20 | 31a0962 |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R19) | 31a0962 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R19) | 31a0962 |
-| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R19](runs/r19_partition_final.rst) | 31a0962 |
-| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R20](runs/r20_top_final.rst) | 31a0962 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R19, R20 | 31a0962 |
-| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R19 and R20 | 31a0962 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Partition setup and hold, sign-off | 0 ps or better | +16.8 ps (SS), +1.4 ps (FF) | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Top setup and hold, sign-off, func | 0 ps or better | +47.7 ps (SS), +4.4 ps (FF) | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Top setup, sign-off, shift | 0 ps or better | +4,447.4 ps at SS | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 526.6 ps, 78.6 ps at SS; 351.0 ps, 67.5 ps at FF (flat setup +10.6 ps SS, hold +21.7 ps SS and +8.2 ps FF) | `make check-flat-timing` of R21 and R22 | 76ff871 |
+| Clock slew at TT, register pins | 60 ps | 26.9 ps (partition), 14.3 ps (top) | [R21](runs/r21_partition_final.rst), [R22](runs/r22_top_final.rst) | 76ff871 |
+| Static IR drop, partition | 1% | VDD 0.44%, VSS 0.39% | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.24% | `make check-ir` of R21 and R22 | 76ff871 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R22](runs/r22_top_final.rst) | 76ff871 |
+| SLVT share | at most 28% | 7.0% (partition), 3.4% (top), 6.8% (chip) | `make check-slvt` of R21 and R22 | 76ff871 |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R21) | 76ff871 |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R21) | 76ff871 |
+| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R21](runs/r21_partition_final.rst) | 76ff871 |
+| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R22](runs/r22_top_final.rst) | 76ff871 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R21, R22 | 76ff871 |
+| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R21 and R22 | 76ff871 |
 | R and C fit | 10% on the 200 worst paths, 5% on total capacitance | pass: partition C 1.018 (global route), 1.000 (placement); top C 1.023, 1.004; every path within 10% | `make check-rc-fit` of R19 and R20 | 31a0962 |
-| Trunk R and C | 10% on R, 5% on C | not met: R 0.974, C 1.064 of the extracted on the routed top (values fitted on R14) | `make check-trunk` of R20 | 31a0962 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | met at both levels: partition 3.2 of 70, -11.5 of 55, -8.4 of 30 ps; top 32.6 of 70, 40.0 of 45, -11.8 of 105 ps | `make check-stage-margins` of R19 and R20 | 31a0962 |
+| Trunk R and C | 10% on R, 5% on C | met: R 0.971, C 0.999 of the extracted on the routed top (values fitted on R20); R 0.974, C 0.985 on the trial R23 | `make check-trunk` of R22 | 76ff871 |
+| Stage setup margins | each consumed by the next stage, WNS never negative | not met at the top: its tree's 45 ps proved short (52.7 ps consumed, -3.6 ps at global route); partition 3.2 of 70, -11.5 of 55, -8.4 of 30 ps; top 32.1 of 70, 52.7 of 45, 34.2 of 105 ps. Margin derived again as 55 ps (83e4cc3); trial R23: 32.1 of 70, 32.8 of 55, 38.2 of 105 ps | `make check-stage-margins` of R21 and R22 | 76ff871 |
 
 ## Layout of the repository
 
