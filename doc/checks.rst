@@ -319,10 +319,13 @@ flat timing, FF  setup +170.8 ps, hold +8.2 ps, insertion       pass
 stage margins    partition holds; top's tree margin of 45 ps    fail
                  proved short: 52.7 ps consumed, -3.6 ps at
                  global route
-views, R and C   not ended when this was written                .
+views            LEF, Liberty and SDC agree with GDS and own    pass
+                 timing
+R and C, part.   global route C 1.018, delay -1.6% to +2.0%;    pass
+                 placement C 1.000, delay -2.6% to +4.9%
+R and C, top     global route C 1.028, delay -6.3% to +1.7%;    pass
+                 placement C 1.010, delay -7.7% to +1.6%
 trunk R and C    R 0.971, C 0.999 of the extracted              pass
-                 (``flow/fit_rc.py check-trunk`` on R22's
-                 routed stage, run apart from make)
 ================ ============================================== ======
 
 The stage-margin check fails at the top (R22, section 2). The trunk values
@@ -495,7 +498,7 @@ R20   top       70, 45, 105             held (R18's figures, ECO +47.6)
 R21   partition 70, 55, 30              held (R17's figures)
 R22   top       70, 45, 105             failed: the clock tree's +49.1 ps read -3.6 ps
                                         at global route (52.7 ps consumed)
-R23   top       70, 55, 105             held up to the first ECO (trial, no sign-off)
+R23   top       70, 55, 105             held (trial, no sign-off)
 ===== ========= ======================= =================================================
 
 11. Hand-off views

@@ -40,7 +40,7 @@ R19 rpl_link  31a0962 GDS, sign-off PASS +16.8    0.0       +1.4      0        0
 R20 lewes_rpl 31a0962 GDS, sign-off PASS +47.6    0.0       +3.9      0        0     74,913
 R21 rpl_link  76ff871 GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
 R22 lewes_rpl 76ff871 GDS, sign-off PASS +47.7    0.0       +4.4      0        0     74,883
-R23 lewes_rpl 83e4cc3 ECO 2 (trial)      +53.3    0.0       +0.8      0        .     74,911
+R23 lewes_rpl 83e4cc3 GDS (trial)        +53.5    0.0       +0.5      0        0     74,911
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.

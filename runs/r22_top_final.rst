@@ -144,10 +144,17 @@ chip), IR share (sums 1.313% VDD and 1.244% VSS against 3%) and flat timing
 pass. Flat timing reads at SS setup +10.6 ps, hold +21.7 ps, insertion
 526.6 ps and skew 78.6 ps; at FF setup +170.8 ps, hold +8.2 ps, insertion
 351.0 ps and skew 67.5 ps. The stage-margin check fails (section 2).
-The trunk check, run on the routed stage with the inputs of ``make
-check-trunk`` while the ECOs ran, passes with R 0.971 and C 0.999 of the
-extracted. The view, R and C fit and trunk checks of the call itself had not
-ended when this was written.
+The hand-off views, the R and C fit (top: C 1.028 at global route and 1.010
+at placement, every one of the 200 worst paths within 10%) and the trunk
+check pass. The trunk check reads:
+
+::
+
+    trunk values 15.418 ohm/um and 0.1172 fF/um from flow/trunk_rc.tcl
+    estimated against extracted over 6 trunk nets: R 0.971, C 0.999
+
+The call ended at 08:13 UTC, 5 h 23 min after it started, with make's error
+for the failed stage-margin check.
 
 .. image:: r22_lewes_rpl_gds.png
 

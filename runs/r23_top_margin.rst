@@ -68,11 +68,30 @@ check-trunk``, the same inputs as ``make check-trunk``) passes:
 
     estimated against extracted over 6 trunk nets: R 0.974, C 0.985
 
-The trial's second ECO had not ended when this was written.
+The second ECO's router ended with 0 violations, and the flow's reading of
+the final database is:
+
+::
+
+    final      setup_wns    53.5 ps  setup_tns       0.0 ps  hold_wns_ss    25.0 ps  hold_wns_ff     0.5 ps  insertion 475.6 ps  skew 41.1 ps
+
+With the ECO row, ``checks/stage_margins.py`` passes on the trial:
+
+::
+
+      ECO                53.5       0 (sign-off)                                 met
+    check-stage-margins: PASS
+
+``signoff run signoff/lewes_rpl.toml --only slack,clocks -j 4`` on the trial,
+in a folder of its own, is no sign-off run. Its slack check passed 36 of 36
+items: worst setup +53.5 ps at SS (``fab2_flit[153]`` to ``u_link2``), worst
+hold +1.6 ps at FF (``adp1_tx_ready`` to ``u_link1``), +15.3 ps at TT and
++25.0 ps at SS. Its clocks check had not ended when this was written.
 
 4. Not checked
 ==============
 
-* No sign-off run, flat timing or other project check was run on the trial.
+* No full sign-off run was made on the trial, and of the project checks
+  only the stage margins and the trunk check were run on it.
 * The trial's placement and partition are R22's and R21's; the margin of
   55 ps has not been judged in one ``make signoff`` from an empty folder.

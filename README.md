@@ -37,17 +37,19 @@ port's read path to `core_rdata[19]`). The trunk R and C fitted again on R20,
 which that commit brought in, lowered the tree stage's clock estimate while
 global routing read the same tree as before (R22, section 2). Commit 83e4cc3
 derives the top's tree margin again as 55 ps. A trial from R22's placement
-with 55 ps (R23) consumed 32.8 ps and read +23.9 ps at global routing; no
+with 55 ps (R23) consumed 32.8 ps and read +23.9 ps at global routing, and
+every stage margin held; its slack check alone (`signoff run --only`, no
+sign-off) passed with setup +53.5 ps at SS and hold +1.6 ps at FF. No
 `make signoff` of 83e4cc3 has been run.
 
 The trunk R and C check, which failed on R20 with values fitted on R14, passes
-on R22 (R 0.971, C 0.999) and on R23 (R 0.974, C 0.985).
+on R22 (R 0.971, C 0.999) and on the routed stage of R23 (R 0.974, C 0.985).
 
-The other project checks of that call pass on R21 and R22: scan shift,
-four-state reset, SLVT, IR share, and flat timing across both levels at SS
-(skew 78.6 ps, hold +21.7 ps) and FF (hold +8.2 ps).
-The hand-off view, R and C fit and trunk checks of that call had not ended
-when this was written.
+Every other project check of that call passes on R21 and R22: scan shift,
+four-state reset, SLVT, IR share, flat timing across both levels at SS (skew
+78.6 ps, hold +21.7 ps) and FF (hold +8.2 ps), hand-off views, R and C fit,
+and trunk R and C. The call took 5 h 23 min on this machine (02:50 to 08:13
+UTC) and ended with make's error for the failed check.
 
 `signoff/pending` is empty: the stage-margin check is a project check, not a
 sign-off item. The RTL was frozen at 0e5b40d. Its one later change writes
@@ -86,7 +88,7 @@ project checks from the `make -k checks` of that call, on the same folder.
 | Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R22](runs/r22_top_final.rst) | 76ff871 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R21, R22 | 76ff871 |
 | Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R21 and R22 | 76ff871 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | pass: partition C 1.018 (global route), 1.000 (placement); top C 1.023, 1.004; every path within 10% | `make check-rc-fit` of R19 and R20 | 31a0962 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | pass: partition C 1.018 (global route), 1.000 (placement); top C 1.028, 1.010; every path within 10% | `make check-rc-fit` of R21 and R22 | 76ff871 |
 | Trunk R and C | 10% on R, 5% on C | met: R 0.971, C 0.999 of the extracted on the routed top (values fitted on R20); R 0.974, C 0.985 on the trial R23 | `make check-trunk` of R22 | 76ff871 |
 | Stage setup margins | each consumed by the next stage, WNS never negative | not met at the top: its tree's 45 ps proved short (52.7 ps consumed, -3.6 ps at global route); partition 3.2 of 70, -11.5 of 55, -8.4 of 30 ps; top 32.1 of 70, 52.7 of 45, 34.2 of 105 ps. Margin derived again as 55 ps (83e4cc3); trial R23: 32.1 of 70, 32.8 of 55, 38.2 of 105 ps | `make check-stage-margins` of R21 and R22 | 76ff871 |
 
