@@ -28,7 +28,9 @@ Both levels are **signed off** by the sign-off command, from one call of
 `make signoff` in a fresh checkout of commit 76ff871 with `build/` empty:
 **SIGNOFF PASS** for the partition (R21, 28 checks) and for the top (R22, 29
 checks, lock and levels among them). One project check fails on that build,
-so not every target is met.
+so not every target is met. The flow of later commits differs from 76ff871
+only in the top's clock-tree margin (83e4cc3), which no `make signoff` has
+yet judged.
 
 The failing check is the stage-margin check at the top's clock tree. The
 tree's repair stopped at +49.1 ps against its margin of 45 ps, and global
