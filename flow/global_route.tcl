@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/late_leaves.tcl
+source flow/clock_detours.tcl
 
 load_corner_checkpoint 6_cts 1
 
@@ -21,6 +22,22 @@ load_corner_checkpoint 6_cts 1
 # pass and 5,700 after the fourth, at about 30 minutes a pass. A quarter of
 # each layer is held back so that global routing spreads those nets.
 set_global_routing_layer_adjustment $signal_min-$signal_max 0.25
+
+# Over the partition's SRAMs M1 to M4 are blocked, so M6 is the only
+# horizontal layer across them. The SRAM of the metadata store stands at the
+# partition's centre, and the tree builder legalized the buffer of
+# clknet_2_1_0_core_clk_regs west of it, with seven of its nine sinks east.
+# In run R24 global routing took that net round the SRAM's north end and
+# crossed it on M6 at y = 82 um (184.1 um against a 104.0 um spanning tree
+# of its pins): skew rose from 63.6 to 96.9 ps, and the repair read
+# -57.8 ps. M6 carries no signal pins, so the quarter held back for the pin
+# walls is not needed there, and a tenth is held back. From R24's tree
+# database this routed the net in 116.8 um with 63.6 ps of skew (trial
+# R27); M5 at a tenth as well left it at 136.8 um. The top keeps its
+# setting.
+if {$level eq "rpl_link"} {
+  set_global_routing_layer_adjustment M6 [env_or GROUTE_M6_ADJUSTMENT 0.10]
+}
 
 # The tree builder's double-spacing rule on the partition's clock nets stops
 # incremental routing during repair with a heap underflow (GRT-0183), so
@@ -42,6 +59,8 @@ save_image -resolution 0.1 -display_option {{Heat Maps/Routing Congestion} true}
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $report_dir/7_groute.congestion.png
+
+report_clock_detours 7_groute_route $report_dir/7_groute.clock_detours.rpt
 
 estimate_parasitics -global_routing
 tee -file $report_dir/7_groute.before_repair.rpt {report_corner_summary 7_groute_route}
@@ -94,6 +113,8 @@ if {[corner_slack ss max] < 0 || [corner_slack ss min] < 0 || [corner_slack ff m
 
 # The kit's technology LEF has no antenna rules and no diode cell, so this
 # check finds nothing by construction. It runs to keep the step in the flow.
+report_clock_detours 7_groute $report_dir/7_groute.clock_detours_repair.rpt
+
 check_antennas -report_file $report_dir/7_groute.antenna.rpt
 
 # --------------------------------------------------------------------------
