@@ -41,6 +41,10 @@ R20 lewes_rpl 31a0962 GDS, sign-off PASS +47.6    0.0       +3.9      0        0
 R21 rpl_link  76ff871 GDS, sign-off PASS +16.8    0.0       +1.4      0        0     10,844
 R22 lewes_rpl 76ff871 GDS, sign-off PASS +47.7    0.0       +4.4      0        0     74,883
 R23 lewes_rpl 83e4cc3 GDS (trial)        +53.5    0.0       +0.5      0        0     74,911
+R24 rpl_link  f9d18d1 GDS, sign-off PASS +9.6     0.0       +1.8      0        0     10,963
+R25 lewes_rpl f9d18d1 GDS, sign-off PASS +20.7    0.0       +6.1      0        0     74,920
+R26 lewes_rpl 83e4cc3 GDS (trial)        +49.1    0.0       -1.0      0        0     74,911 
+R27 rpl_link  bcaa32f global route (tr.) +26.4    0.0       -30.8     0        .     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -53,7 +57,13 @@ top's routed stage and at 31a0962 from its ECOs on, in one checkout; the two
 commits differ only in the top's second ECO. R21 and R22 come from one call
 of ``make signoff`` in a fresh checkout. R23 is a trial of the top from R22's
 placement with the tree margin of 55 ps; its figures are the flow's own, and
-no sign-off run was made on it.
+no sign-off run was made on it. R24 and R25 come from one call of
+``make signoff`` in a fresh checkout of f9d18d1. R26 is a trial of the top
+from R23's tree database with an uncommitted change (the tree builder's
+rules cleared before global routing); its figures are the flow's own. R27
+is a trial of the partition's global routing alone from R24's tree
+database, with M6 held back by a tenth; its figures are the flow's clock
+summary before any repair.
 
 2. Records
 ==========
@@ -84,4 +94,5 @@ no sign-off run was made on it.
 * R24 Partition of the Make Signoff of f9d18d1 (``r24_partition_signoff.rst``)
 * R25 Top of the Make Signoff of f9d18d1 (``r25_top_signoff.rst``)
 * R26 Top Trial with the Tree Builder's Rules Cleared at GR (``r26_top_groute_ndr.rst``)
+* R27 Partition Trial: the Tree's Detour Round the Meta SRAM (``r27_partition_groute_m6.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)
