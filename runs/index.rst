@@ -43,7 +43,7 @@ R22 lewes_rpl 76ff871 GDS, sign-off PASS +47.7    0.0       +4.4      0        0
 R23 lewes_rpl 83e4cc3 GDS (trial)        +53.5    0.0       +0.5      0        0     74,911
 R24 rpl_link  f9d18d1 GDS, sign-off PASS +9.6     0.0       +1.8      0        0     10,963
 R25 lewes_rpl f9d18d1 GDS, sign-off PASS +20.7    0.0       +6.1      0        0     74,920
-R26 lewes_rpl 83e4cc3 GDS (trial)        +49.1    0.0       -1.0      0        0     74,911 
+R26 lewes_rpl 83e4cc3 GDS (trial)        +49.1    0.0       -1.0      0        0     74,911
 R27 rpl_link  bcaa32f global route (tr.) +26.4    0.0       -30.8     0        .     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
