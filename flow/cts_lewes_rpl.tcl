@@ -351,6 +351,15 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_lengt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
+# The hold buffers that pad adp_tx_ready for the partitions took the tree
+# stage's setup from 63.2 to 20.4 ps in run R29, under the margin, and global
+# routing then read -4.1 ps there; its own repair resized the chain back to
+# +47.9 ps with hold kept. Setup is therefore repaired once more here without
+# removing buffers, as the partition's tree stage does. From R29's placement
+# (trial R30, 3 threads) the stage ended at +57.6 ps, hold +5.3 ps at FF, and
+# global routing read +26.7 ps before its repair.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
 # --------------------------------------------------------------------------
 # Legalization and checks
 # --------------------------------------------------------------------------
