@@ -45,6 +45,7 @@ R24 rpl_link  f9d18d1 GDS, sign-off PASS +9.6     0.0       +1.8      0        0
 R25 lewes_rpl f9d18d1 GDS, sign-off PASS +20.7    0.0       +6.1      0        0     74,920
 R26 lewes_rpl 83e4cc3 GDS (trial)        +49.1    0.0       -1.0      0        0     74,911
 R27 rpl_link  bcaa32f global route (tr.) +26.4    0.0       -30.8     0        .     .
+R28 rpl_link  bcaa32f GDS, sign-off PASS +21.6    0.0       +1.1      0        0     10,836
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -95,4 +96,5 @@ summary before any repair.
 * R25 Top of the Make Signoff of f9d18d1 (``r25_top_signoff.rst``)
 * R26 Top Trial with the Tree Builder's Rules Cleared at GR (``r26_top_groute_ndr.rst``)
 * R27 Partition Trial: the Tree's Detour Round the Meta SRAM (``r27_partition_groute_m6.rst``)
+* R28 Partition of the Make Signoff of bcaa32f (``r28_partition_signoff.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)
