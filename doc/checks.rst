@@ -503,6 +503,15 @@ R24   partition 70, 55, 30              failed: a tree net's global-route detour
                                         after the global-route repair
 R25   top       70, 55, 105             failed: repairs stopped short, -2.8 ps before ECO
 R26   top       70, 55, 105             (trial, no sign-off; +14.1 ps before ECO)
+R27   partition 70, 55, 30              (trial of global routing only: +26.4 ps before
+                                        its repair, skew 63.6 ps, M6 held back by a tenth)
+R28   partition 70, 55, 30              held (+26.4 ps before the GR repair, +21.5 ps
+                                        before the ECO)
+R29   top       70, 55, 105             failed: hold padding of adp_tx_ready left the tree
+                                        at +20.4 ps, -4.1 ps at global route; the read mux
+                                        lost 55.7 ps to detailed routing, -9.1 ps before ECO
+R30   top       70, 55, 105             (trial of the tree stage and global routing: setup
+                                        repaired after hold, +57.6 ps, +26.7 ps at GR)
 ===== ========= ======================= =================================================
 
 11. Hand-off views
@@ -590,26 +599,33 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The ``make signoff`` of f9d18d1 (R24, R25) gave SIGNOFF PASS at both
-  levels, but the stage-margin check fails at both levels and flat skew
-  reads 102.4 ps at SS against 100 ps. The partition did not repeat R21:
-  a 0.1 um difference in the tree stage's legalization changed global
-  routing, which routed ``clknet_2_1_0_core_clk_regs`` on a 62 um detour
-  (skew 62.9 to 96.9 ps at global route, -57.8 ps after its repair). The
-  flow has no guard on the tree's routes at global routing.
-* The stage-margin check at the top, on R22: the tree's margin of 45 ps
-  proved short (52.7 ps consumed). With 55 ps (83e4cc3) R23 held every
-  margin; R25, on R24's views, failed at -2.8 ps before its ECO because
-  the tree and global-route repairs stopped short of their margins.
-* The top's global routing spends 98 overflow iterations (about 9 minutes)
-  before it drops the tree builder's rule on two short nets (R26). Clearing
-  every such rule raised final skew by 9.4 ps and read hold -1.0 ps at FF in
-  the flow, so it is not adopted.
-* DRT-1231 in the top's ECOs recurs at scan inputs of SDFHx1 flops, three
-  times at ``u_reg_port.rdata_q[30]``; no ECO cell is placed near them
-  (R25, section 3). The retry in the flow routes the net again.
-* The trunk R and C check passes since the values were fitted again on R20
-  (R 0.971, C 0.999 on R22). The trunk values set every clock wire's
+* The ``make signoff`` of bcaa32f (R28, R29) gave SIGNOFF PASS at both
+  levels. The partition passed every project check; flat timing passes
+  (skew 96.2 ps at SS). Three checks fail at the top: stage margins, the R
+  and C fit of its placement estimate (2 of 200 paths beyond 10%, worst
+  -11.2%) and the trunk check (C 0.927).
+* The stage-margin check at the top, on R29: the hold padding of
+  ``adp_tx_ready`` left the tree stage 34.6 ps under its margin (-4.1 ps at
+  global route). Commit 808de50 repairs setup again after hold (trial R30:
+  +57.6 ps, +26.7 ps at global route); it has not been through a full build.
+  The register port's read mux lost 55.7 ps to detailed routing after the
+  global-route repair stopped at +46.6 ps of its 105 ps margin (-9.1 ps
+  before the ECO); no fix has been built.
+* The partition's global routing: M6 held back by a tenth cured the tree's
+  detour round the metadata SRAM (R27, R28). The tree buffer still stands
+  west of that SRAM with most of its sinks east; moving such buffers to
+  their sinks' side was not tried.
+* The top's global routing spends its overflow iterations (about 9 minutes)
+  before it drops the tree builder's rule on two short nets (R26, R29).
+  Clearing every such rule raised final skew by 9.4 ps and read hold -1.0 ps
+  at FF in the flow, so it is not adopted.
+* DRT-1231 in the ECOs recurs: at the top at ``u_reg_port.rdata_q[30]``'s
+  scan input (R14, R23, R25, R29), at the partition at ``in_flit[8]``'s D
+  pin (R28). No ECO cell is placed near the top's flop (R25, section 3). The
+  retry in the flow routes the net again; ``flow/eco_lewes_rpl.tcl`` still
+  repeats that retry code of ``flow/eco_rpl_link.tcl``.
+* The trunk R and C check, with values fitted on R20, read C 0.999 on R22,
+  0.963 on R25 and 0.927 on R29 (failed). The trunk values set every clock wire's
   estimate at the tree stage, not only the trunk's, so a refit moves the
   tree stage's reading of the whole tree and with it the loss that the tree
   margin covers (R22, section 2).

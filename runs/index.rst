@@ -46,6 +46,8 @@ R25 lewes_rpl f9d18d1 GDS, sign-off PASS +20.7    0.0       +6.1      0        0
 R26 lewes_rpl 83e4cc3 GDS (trial)        +49.1    0.0       -1.0      0        0     74,911
 R27 rpl_link  bcaa32f global route (tr.) +26.4    0.0       -30.8     0        .     .
 R28 rpl_link  bcaa32f GDS, sign-off PASS +21.6    0.0       +1.1      0        0     10,836
+R29 lewes_rpl bcaa32f GDS, sign-off PASS +27.6    0.0       +1.4      0        0     74,885
+R30 lewes_rpl 808de50 global route (tr.) +26.7    0.0       -0.1      0        .     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -65,6 +67,10 @@ rules cleared before global routing); its figures are the flow's own. R27
 is a trial of the partition's global routing alone from R24's tree
 database, with M6 held back by a tenth; its figures are the flow's clock
 summary before any repair.
+R28 and R29 come from one call of ``make signoff`` in a fresh checkout of
+bcaa32f. R30 is a trial of the top's tree stage and global routing from
+R29's placement with the change of 808de50; its figures are the flow's
+reading before the global-route repair.
 
 2. Records
 ==========
@@ -97,4 +103,6 @@ summary before any repair.
 * R26 Top Trial with the Tree Builder's Rules Cleared at GR (``r26_top_groute_ndr.rst``)
 * R27 Partition Trial: the Tree's Detour Round the Meta SRAM (``r27_partition_groute_m6.rst``)
 * R28 Partition of the Make Signoff of bcaa32f (``r28_partition_signoff.rst``)
+* R29 Top of the Make Signoff of bcaa32f (``r29_top_signoff.rst``)
+* R30 Top Trial: Setup Repaired Again After Hold at CTS (``r30_top_cts_setup.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

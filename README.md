@@ -24,37 +24,41 @@ register block and adapter port buffers.
 
 ## Status
 
-Both levels are **signed off** by the sign-off command in each of the last
-two calls of `make signoff`, each in a fresh checkout with `build/` empty,
-but neither call passes every project check, so not every target is met.
+Both levels are **signed off** by the sign-off command in the latest call of
+`make signoff`, of commit bcaa32f in a fresh checkout with `build/` empty
+(R28, R29): **SIGNOFF PASS** for the partition (28 checks) and for the top
+(29 checks, lock and levels among them). Not every project check passes, so
+not every target is met: three project checks fail at the top (stage
+margins, R and C fit, trunk R and C). Scan shift, four-state reset, SLVT,
+IR share, flat timing and hand-off views pass at both levels.
 
-The latest call is of commit f9d18d1, whose flow is the current one (R24,
-R25): **SIGNOFF PASS** for the partition (28 checks) and for the top (29
-checks, lock and levels among them). Two project checks fail on it. Flat
-clock skew at SS reads 102.4 ps against 100 ps, and the stage-margin check
-fails at both levels. The partition did not repeat its earlier builds: a
-0.1 um difference in the tree stage's last legalization changed global
-routing, which routed one upper net of the register tree on a 62 um detour.
-Its subtree, with SRAM bank 3, came up to about 70 ps after the mean, the partition's skew
-rose from 63 to 97 ps at global route, and its repair ended at -57.8 ps
-(R24, section 2). The top, on those views, ended its global-route repair at
-+3.3 ps and read -2.8 ps before its ECO (R25). The flow has no guard on the
-tree's routes at global routing; that is the next fix.
+- The partition's clock-tree detour of the call before (R24) is fixed at its
+  cause. M6 is the only horizontal layer over the SRAMs, and holding back a
+  tenth of it instead of a quarter let global routing cross the central
+  metadata SRAM directly (trial R27). In R28 no clock net was detoured, skew
+  at global route read 63.6 ps (R24 96.9 ps) and sign-off skew 60.1 ps (R24
+  106 ps). The partition passes the stage-margin check.
+- Flat timing across both levels passes: skew 96.2 ps at SS against 100 ps,
+  insertion 545.0 ps, setup +9.4 ps, hold +20.3 ps at SS and +5.7 ps at FF.
+- The top fails the stage-margin check twice. The hold padding of
+  `adp_tx_ready` left the tree stage at +20.4 ps against its 55 ps margin,
+  and global routing read -4.1 ps. Commit 808de50 repairs setup again after
+  hold at the top's tree stage, as the partition does; trial R30 then ended
+  the stage at +57.6 ps and read +26.7 ps at global routing. It has not been
+  through a `make signoff`. The register port's read mux lost 55.7 ps to
+  detailed routing (-9.1 ps before the ECO) after the global-route repair
+  stopped at +46.6 ps against its 105 ps margin; that has no fix yet (R29).
+- The R and C fit fails at the top's placement estimate: 2 of the 200 worst
+  paths differ from extraction by more than 10% (worst -11.2%); its
+  global-route estimate passes. The trunk check reads C 0.927 of the
+  extracted against 5% (R 0.918); the trunk values were fitted on R20, and
+  R22, R25 and R29 read C 0.999, 0.963 and 0.927 on builds whose top
+  routing differs. Neither has been diagnosed.
 
-The call before, of commit 76ff871 (R21, R22), passed every project check
-but the stage margin at the top's tree (45 ps, 52.7 ps consumed); the
-targets table below gives its figures, and the table after it the figures
-of f9d18d1 that differ. Commit 83e4cc3 raised that margin to 55 ps; R23, a
-trial from R22's placement, held every margin with it.
-
-The trunk R and C check, which failed on R20 with values fitted on R14, passes
-on R22 (R 0.971, C 0.999) and on the routed stage of R23 (R 0.974, C 0.985).
-
-Every other project check of that call passes on R21 and R22: scan shift,
-four-state reset, SLVT, IR share, flat timing across both levels at SS (skew
-78.6 ps, hold +21.7 ps) and FF (hold +8.2 ps), hand-off views, R and C fit,
-and trunk R and C. The call took 5 h 23 min on this machine (02:50 to 08:13
-UTC) and ended with make's error for the failed check.
+The call ran from 15:58 to 21:33 UTC on this machine (5 h 35 min) and
+ended with make's error for the failed checks. The
+figures in the targets table come from it. Later commits change the top's
+tree stage (808de50) and the records only.
 
 `signoff/pending` is empty: the stage-margin check is a project check, not a
 sign-off item. The RTL was frozen at 0e5b40d. Its one later change writes
@@ -67,51 +71,35 @@ because equiv and rtl failed on the SRAM input that synthesis tied high
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their typical-only
 abstract views and are estimates. Every figure comes from one call of `make
-signoff` at commit 76ff871: the partition from R21, the top from R22, and the
+signoff` at commit bcaa32f: the partition from R28, the top from R29, and the
 project checks from the `make -k checks` of that call, on the same folder.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Partition setup and hold, sign-off | 0 ps or better | +16.8 ps (SS), +1.4 ps (FF) | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Top setup and hold, sign-off, func | 0 ps or better | +47.7 ps (SS), +4.4 ps (FF) | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Top setup, sign-off, shift | 0 ps or better | +4,447.4 ps at SS | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 526.6 ps, 78.6 ps at SS; 351.0 ps, 67.5 ps at FF (flat setup +10.6 ps SS, hold +21.7 ps SS and +8.2 ps FF) | `make check-flat-timing` of R21 and R22 | 76ff871 |
-| Clock slew at TT, register pins | 60 ps | 26.9 ps (partition), 14.3 ps (top) | [R21](runs/r21_partition_final.rst), [R22](runs/r22_top_final.rst) | 76ff871 |
-| Static IR drop, partition | 1% | VDD 0.44%, VSS 0.39% | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.24% | `make check-ir` of R21 and R22 | 76ff871 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R22](runs/r22_top_final.rst) | 76ff871 |
-| SLVT share | at most 28% | 7.0% (partition), 3.4% (top), 6.8% (chip) | `make check-slvt` of R21 and R22 | 76ff871 |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R21) | 76ff871 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R21) | 76ff871 |
-| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R21](runs/r21_partition_final.rst) | 76ff871 |
-| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R22](runs/r22_top_final.rst) | 76ff871 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R21, R22 | 76ff871 |
-| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R21 and R22 | 76ff871 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | pass: partition C 1.018 (global route), 1.000 (placement); top C 1.028, 1.010; every path within 10% | `make check-rc-fit` of R21 and R22 | 76ff871 |
-| Trunk R and C | 10% on R, 5% on C | met: R 0.971, C 0.999 of the extracted on the routed top (values fitted on R20); R 0.974, C 0.985 on the trial R23 | `make check-trunk` of R22 | 76ff871 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | not met at the top: its tree's 45 ps proved short (52.7 ps consumed, -3.6 ps at global route); partition 3.2 of 70, -11.5 of 55, -8.4 of 30 ps; top 32.1 of 70, 52.7 of 45, 34.2 of 105 ps. Margin derived again as 55 ps (83e4cc3); trial R23: 32.1 of 70, 32.8 of 55, 38.2 of 105 ps | `make check-stage-margins` of R21 and R22 | 76ff871 |
-
-Figures of the `make signoff` of commit f9d18d1 (R24, R25), where they
-differ from the table above:
-
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R24](runs/r24_partition_signoff.rst) | f9d18d1 |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R25](runs/r25_top_signoff.rst) | f9d18d1 |
-| Partition setup and hold, sign-off | 0 ps or better | +9.6 ps (SS), +1.8 ps (FF) | [R24](runs/r24_partition_signoff.rst) | f9d18d1 |
-| Top setup and hold, sign-off, func | 0 ps or better | +20.7 ps (SS), +6.1 ps (FF) | [R25](runs/r25_top_signoff.rst) | f9d18d1 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | **not met**: 560.9 ps, 102.4 ps at SS; 396.3 ps, 96.5 ps at FF (flat setup +4.4 ps SS, hold +20.7 ps SS and +6.1 ps FF) | `make check-flat-timing` of R24 and R25 | f9d18d1 |
-| Clock slew at TT, register pins | 60 ps | 29.7 ps (partition), 15.6 ps (top) | R24, R25 | f9d18d1 |
-| Static IR drop, both levels | 3% per rail | VDD 1.39%, VSS 1.28% (partition VDD 0.52%, top 0.88%) | `make check-ir` of R24 and R25 | f9d18d1 |
-| SLVT share | at most 28% | 6.9% (partition), 11.9% (top), 7.2% (chip) | `make check-slvt` of R24 and R25 | f9d18d1 |
-| Trunk R and C | 10% on R, 5% on C | met: R 1.095, C 0.963 | `make check-trunk` of R25 | f9d18d1 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | **not met**: partition -57.8 ps after the global-route repair, -55.2 ps before its ECO; top -2.8 ps before its ECO | `make check-stage-margins` of R24 and R25 | f9d18d1 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Partition setup and hold, sign-off | 0 ps or better | +21.6 ps (SS), +1.1 ps (FF) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Top setup and hold, sign-off, func | 0 ps or better | +27.6 ps (SS), +1.4 ps (FF) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Top setup, sign-off, shift | 0 ps or better | +4,447.9 ps at SS | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 545.0 ps, 96.2 ps at SS; 366.4 ps, 82.4 ps at FF (flat setup +9.4 ps SS, hold +20.3 ps SS and +5.7 ps FF) | `make check-flat-timing` of R28 and R29 | bcaa32f |
+| Clock slew at TT, register pins | 60 ps | 25.5 ps (partition), 15.2 ps (top) | [R28](runs/r28_partition_signoff.rst), [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Static IR drop, partition | 1% | VDD 0.43%, VSS 0.39% | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Static IR drop, both levels | 3% per rail | VDD 1.30%, VSS 1.24% | `make check-ir` of R28 and R29 | bcaa32f |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| SLVT share | at most 28% | 7.05% (partition), 3.73% (top), 6.82% (chip) | `make check-slvt` of R28 and R29 | bcaa32f |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R28) | bcaa32f |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R28) | bcaa32f |
+| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
+| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R29](runs/r29_top_signoff.rst) | bcaa32f |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R28, R29 | bcaa32f |
+| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R28 and R29 | bcaa32f |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | **not met** at the top's placement estimate: 2 of 200 path delays beyond 10% (worst -11.2%); top global route C 1.014, every path within 10%; partition C 1.011 (global route), 1.011 (placement), every path within 10% | `make check-rc-fit` of R28 and R29 | bcaa32f |
+| Trunk R and C | 10% on R, 5% on C | **not met**: R 0.918, C 0.927 of the extracted over 6 trunk nets (values fitted on R20; R25 read R 1.095, C 0.963) | `make check-trunk` of R29 | bcaa32f |
+| Stage setup margins | each consumed by the next stage, WNS never negative | **not met** at the top: tree stage +20.4 ps of 55 ps, -4.1 ps at global route; global-route stage +46.6 ps of 105 ps, -9.1 ps before the ECO. Partition met: 3.2 of 70, -18.6 of 55, 2.3 of 30 ps consumed, no stage negative. Trial R30 (808de50): top tree stage +57.6 ps, +26.7 ps at global route | `make check-stage-margins` of R28 and R29 | bcaa32f |
 
 ## Layout of the repository
 
