@@ -23,7 +23,17 @@ load_corner_checkpoint final 1 $build_dir/8_route.spef
 unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 
+# The clock sources, whose nets the tree builder leaves without a buffer
+# from the port to its root
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
 set pin_nets [dict create]
+set clock_port_pins [dict create]
 foreach line [split $slew_report \n] {
   if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -33,6 +43,11 @@ foreach line [split $slew_report \n] {
     if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL"
         && [[[$iterm getInst] getMaster] isBlock]} {
       dict set pin_nets [$net getName] $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $clock_ports} {
+      dict set clock_port_pins $pin_name $bterm
     }
   }
 }
@@ -78,6 +93,27 @@ dict for {name iterm} $pin_nets {
   incr index
 }
 utl::info FLW 150 "[dict size $pin_nets] partition-pin nets over the slew limit buffered"
+
+# The tree builder puts the root of reg_clk's tree at the centre of its
+# registers, 326 um east of the port, and the port's net reaches it with no
+# buffer. Its slew then follows the layer that routing takes: within the
+# limit on M6 (R32), 0.389 ns at SS on M4 (R35, clkbuf_0_reg_clk/A). Each
+# load pin of a clock port's net over the slew limit gets a clock buffer
+# halfway between the port and the pin, which then drives that pin alone,
+# so that each half of the wire carries half the length.
+set index 0
+dict for {pin_name bterm} $clock_port_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set port_box [$bterm getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$port_box xMin] + [$port_box xMax] + [$pin_box xMin] + [$pin_box xMax]) / 4}]
+  set y [expr {([$port_box yMin] + [$port_box yMax] + [$pin_box yMin] + [$pin_box yMax]) / 4}]
+  insert_buffer -buffer_cell $::tech(cts_root_buffer) -net [[$bterm getNet] getName] \
+    -load_pins [get_pins $pin_name] -buffer_name clock_port_repeater_$index \
+    -location [list [um $x] [um $y]]
+  incr index
+}
+utl::info FLW 171 "[dict size $clock_port_pins] clock-port loads over the slew limit given a repeater"
 
 # Only the new buffers move in legalization
 foreach inst [[block] getInsts] {
@@ -200,7 +236,10 @@ proc near_trunk {net} {
 # that keeps them at least three tracks from a trunk wire's centre, 0.064
 # um clear of its real edge against the 0.072 um of the table; at two tracks
 # they would be 0.064 um apart.
-create_ndr -name eco_trunk_clear -spacing {M6 0.128 M7 0.128} -width {M6 0.032 M7 0.032}
+# A database that this stage wrote already holds the rule.
+if {[[block] findNonDefaultRule eco_trunk_clear] eq "NULL"} {
+  create_ndr -name eco_trunk_clear -spacing {M6 0.128 M7 0.128} -width {M6 0.032 M7 0.032}
+}
 
 set rerouted 0
 set near 0
@@ -236,5 +275,36 @@ utl::info FLW 151 "$rerouted nets to route again, $near of them beside the trunk
 
 global_route -end_incremental -congestion_report_file $report_dir/9_eco_fix.congestion.rpt
 
+# The router's repair passes take up and route again nets that this stage
+# did not list. In R35 they began from 86 markers with no net listed, and
+# left _3452_ 0.064 um from a trunk wire on M6, which sign-off's spacing
+# check failed. After routing every net is measured against the trunk once
+# more. Any net still too close is written to the list of the next attempt,
+# which routes it under the clearance rule, and the stage stops with
+# FLW-0172 before it writes its database (make's rule runs up to four
+# sessions).
+proc check_trunk_clearance {access_nets_file} {
+  set close {}
+  foreach net [[block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net isSpecial] || ($rule ne "NULL" && [$rule getName] eq "clock_trunk")} {
+      continue
+    }
+    if {[near_trunk $net]} {
+      lappend close [$net getName]
+    }
+  }
+  if {[llength $close] == 0} {
+    utl::info FLW 173 "no net closer to a trunk wire than the wide spacing after routing"
+    return
+  }
+  set stream [open $access_nets_file a]
+  foreach name $close {
+    puts $stream $name
+  }
+  close $stream
+  utl::error FLW 172 "[llength $close] nets closer to a trunk wire than the wide spacing after routing ([join [lrange $close 0 4] {, }]); listed in $access_nets_file for the next attempt"
+}
+
 # Routing, fill and the database, as in the first ECO (flow/eco_route.tcl)
-finish_eco $report_dir/9_eco_fix.drc.rpt $access_nets_file
+finish_eco $report_dir/9_eco_fix.drc.rpt $access_nets_file [list check_trunk_clearance $access_nets_file]

@@ -77,10 +77,14 @@ proc route_eco {drc_report access_nets_file} {
 }
 
 # Routing, fill, checks and the ECO's database, written before any
-# extraction, which drops the router's patch wires
-proc finish_eco {drc_report access_nets_file} {
+# extraction, which drops the router's patch wires. A check of the routes,
+# where given, runs before the fill.
+proc finish_eco {drc_report access_nets_file {route_check ""}} {
   global build_dir
   route_eco $drc_report $access_nets_file
+  if {$route_check ne ""} {
+    {*}$route_check
+  }
   filler_placement $::tech(fill_cells)
   global_connect
   check_placement -verbose

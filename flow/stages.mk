@@ -224,10 +224,12 @@ $(BUILD)/lewes_rpl/8_route.spef $(BUILD)/lewes_rpl/final.spef: $(BUILD)/lewes_rp
 
 # The partition's ECO script serves the top unchanged: it repairs on the
 # extracted parasitics and reroutes only the nets that changed. The top's
-# second ECO then buffers the partition-pin nets over the slew limit and
-# routes again, clear of the trunk, the nets that the first ECO's router ran
-# too close to a trunk wire. A failed second ECO removes the first one's
-# database, so that the stage is run again whole.
+# second ECO then buffers the partition-pin nets and the clock-port loads
+# over the slew limit and routes again, clear of the trunk, the nets that
+# the first ECO's router ran too close to a trunk wire. It runs again on a
+# pin without access (FLW-0139) and on a net that its own router left too
+# close to the trunk (FLW-0172). A failed second ECO removes the first
+# one's database, so that the stage is run again whole.
 $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/8_route.spef \
                               flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl flow/eco_route.tcl $(TOP_FLOW)
 	$(call eco_attempts,lewes_rpl,$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl \
@@ -237,7 +239,7 @@ $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/
 	  echo "second ECO of lewes_rpl, attempt $$attempt"; \
 	  $(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl \
 	    $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 && exit 0; \
-	  grep -q "FLW-0139" $(BUILD)/lewes_rpl/logs/9_eco_fix.log || break; \
+	  grep -q "FLW-0139\|FLW-0172" $(BUILD)/lewes_rpl/logs/9_eco_fix.log || break; \
 	  cp $(BUILD)/lewes_rpl/logs/9_eco_fix.log $(BUILD)/lewes_rpl/logs/9_eco_fix.attempt$$attempt.log; \
 	done; \
 	tail -n 40 $(BUILD)/lewes_rpl/logs/9_eco_fix.log; rm -f $@; exit 1
