@@ -297,10 +297,9 @@ which used these values, is in section 8.
 8. Results
 ==========
 
-The checks ran in the one call of ``make signoff`` at commit 76ff871, after
-both sign-off runs, on the partition of R21 and the top of R22 (``make -k
-checks``). The table lists their figures. The partition's figures equal
-R17's and R19's, since its build repeats them at 12 threads.
+The checks ran in the one call of ``make signoff`` at commit 8004dc4, after
+both sign-off runs, on the partition of R34 and the top of R35 (``make -k
+checks``). The table lists their figures.
 
 ================ ============================================== ======
 Check            Figures                                        Result
@@ -310,59 +309,48 @@ scan, top        chains 0 to 7 through the four partitions, 8   pass
                  to 11 of 337, 337, 338 and 153, 15,845 scan
                  flops
 xprop            both levels                                    pass
-SLVT             7.04% partition, 3.42% top, 6.79% chip         pass
+SLVT             7.06% partition, 4.80% top, 6.90% chip         pass
 utilization      61.6% partition, 76.7% top                     pass
-IR share         partition VDD 0.444% VSS 0.389%, top VDD       pass
-                 0.869% VSS 0.854%, sums 1.313% and 1.244%
-flat timing, SS  setup +10.6 ps, hold +21.7 ps, insertion        pass
-                 526.6 ps, skew 78.6 ps
-flat timing, FF  setup +170.8 ps, hold +8.2 ps, insertion       pass
-                 351.0 ps, skew 67.5 ps
-stage margins    partition holds; top's tree margin of 45 ps    fail
-                 proved short: 52.7 ps consumed, -3.6 ps at
-                 global route
+IR share         partition VDD 0.445% VSS 0.393%, top VDD       pass
+                 0.868% VSS 0.853%, sums 1.313% and 1.246%
+flat timing, SS  setup +12.9 ps, hold +19.7 ps, insertion       pass
+                 531.5 ps, skew 80.6 ps
+flat timing, FF  setup +180.2 ps, hold +3.8 ps, insertion       pass
+                 354.1 ps, skew 68.1 ps
+stage margins    both levels hold (tables below)                pass
 views            LEF, Liberty and SDC agree with GDS and own    pass
                  timing
-R and C, part.   global route C 1.018, delay -1.6% to +2.0%;    pass
-                 placement C 1.000, delay -2.6% to +4.9%
-R and C, top     global route C 1.028, delay -6.3% to +1.7%;    pass
-                 placement C 1.010, delay -7.7% to +1.6%
-trunk R and C    R 0.971, C 0.999 of the extracted              pass
+R and C, part.   global route C 1.012, delay -1.1% to +3.9%;    pass
+                 placement C 1.012, delay -1.2% to +9.3%
+R and C, top     global route C 1.023, delay -3.1% to +1.9%;    pass
+                 placement C 1.005, delay -5.2% to +1.1%
+trunk R and C    R 0.984, C 1.012 of the extracted              pass
 ================ ============================================== ======
 
-The stage-margin check fails at the top (R22, section 2). The trunk values
-fitted again on R20 set every clock wire's estimate at the tree stage, and
-lowered that stage's reading of the tree, while global routing read the same
-tree as R20 did; the register port's read path to ``core_rdata[19]`` lost
-52.7 ps from +49.1 ps. Commit 83e4cc3 derives the top's tree margin again
-as 55 ps, and the trial R23 from R22's placement consumed 32.8 ps of it and
-read +23.9 ps at global routing. The trunk check passes on R22 with the
-values fitted on R20, and on R23.
+Every project check passed in this call, while the top's sign-off run
+failed on two items (R35, sections 3 and 4). The earlier calls' tables are
+in their records (R22, R25, R29) and in the history of this file.
 
-On the closure build of 31a0962 (R19, R20) every check passed but the trunk
-check (R 0.974, C 1.064 with values fitted on R14); its figures are in the
-records R19 and R20 and in the history of this file.
-
-The partition's stage table is listed below (setup WNS at SS in ps).
+The partition's stage table (R34) is listed below (setup WNS at SS in ps).
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
 ============ ========= ======== =============== ======== ============================
 placement    +4.8      70       +1.6 (tree)     3.2      within margin
-clock tree   +7.8      55       +19.3 (routes)  -11.5    within margin
-global route +8.0      30       +16.4 (extract) -8.4     within margin
-ECO          +16.4     0        sign-off        .        met
+clock tree   +7.8      55       +28.0 (routes)  -20.2    within margin
+global route +16.3     30       +15.3 (extract) 1.0      within margin
+ECO          +15.3     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
-The top's stage table (R22) is listed below.
+The top's stage table (R35) is listed below.
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
 ============ ========= ======== =============== ======== ============================
-placement    +78.8     70       +46.7 (tree)    32.1     within margin
-clock tree   +49.1     45       -3.6 (routes)   52.7     negative, margin proved short
-global route +42.1     105      +7.9 (extract)  34.2     within margin
-ECO          +47.7     0        sign-off        .        met
+placement    +71.8     70       +35.8 (tree)    36.0     within margin
+clock tree   +56.9     55       +30.9 (routes)  26.0     within margin
+global route +19.2     105      +19.1 (extract) 0.1      within margin
+ECO          +16.6     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
 No repair at the partition reached its own margin, since the worst endpoints
@@ -522,6 +510,10 @@ R32   top       70, 55, 105             failed: the read mux lost 117.8 ps on M4
 R33   top       70, 55, 105             held (trial from R32's tree to its first ECO, wire
                                         delays late by 1.55 in the GR repair: +42.4 ps
                                         after it, +49.9 ps before ECO)
+R34   partition 70, 55, 30              held (+28.0 ps before the GR repair, +15.3 ps
+                                        before the ECO)
+R35   top       70, 55, 105             held (+30.9 ps before the GR repair, +19.2 ps
+                                        after it, +19.1 ps before the ECO)
 ===== ========= ======================= =================================================
 
 11. Hand-off views
@@ -609,32 +601,36 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The last ``make signoff`` in a fresh checkout is that of bcaa32f (R28,
-  R29): SIGNOFF PASS at both levels, with three project checks failing at
-  the top (stage margins, the R and C fit of the placement estimate, the
-  trunk check). The changes since then were built in trials of the top on
-  R28's partition (R31 to R33); no ``make signoff`` has run on them.
-* The R and C fit and the trunk check pass on R32 (trial build of 428606d
-  from placement): global route C 1.018, worst path -8.1%; placement C
-  1.006, -8.3%; trunk R 0.984, C 0.982.
-* The stage-margin check fails on R32: -3.7 ps before the ECO on the read
-  mux. Commit 7856bd7 derates wire delays in the top's first global-route
-  repair; on trial R33 (from R32's tree, through its first ECO) the check
-  passes at the top, +49.9 ps before the ECO. R33's second ECO, sign-off and
-  other checks have not run; its hold at FF reads +0.2 ps in the flow.
+* The last ``make signoff`` in a fresh checkout is that of 8004dc4 (R34,
+  R35). The partition gives SIGNOFF PASS; the top fails on two items, the
+  slew at ``clkbuf_0_reg_clk/A`` (0.389 ns at SS) and one M6 spacing marker
+  between ``_3452_`` and the trunk. Every project check of the call passed,
+  the stage margins, the R and C fit and the trunk check among them.
+* The top's second ECO now gives a clock port's load over the slew limit a
+  repeater halfway from the port, and measures every net against the trunk
+  after routing, stopping with the nets for the next attempt where one is
+  too close (trial R36). The tree stage still leaves the wire from
+  ``reg_clk`` to its gated branch's root unbuffered; its slew depends on the
+  layer that global routing gives it (M6 in R32, M4 in R35).
+* The second ECO's router works over the whole design and began from 86
+  markers in R35 with no net changed; which of its passes moves a net
+  beside the trunk is not known, since the first ECO's database is not
+  kept.
 * The partition's global routing: M6 held back by a tenth cured the tree's
   detour round the metadata SRAM (R27, R28). The tree buffer still stands
   west of that SRAM with most of its sinks east; moving such buffers to
   their sinks' side was not tried.
 * The top's global routing spends its overflow iterations (about 9 minutes)
   before it drops the tree builder's rule on two short nets (R26, R29, R32).
+  In R35 its second repair round dropped ``reg_clk``'s rule as well.
   Clearing every such rule raised final skew by 9.4 ps and read hold -1.0 ps
   at FF in the flow, so it is not adopted.
 * DRT-1231 stopped an ECO's routing at each level in R28 and R29, at pins
   with no cell added or moved within 3 um (R31, section 6): the stop does
   not come from the ECO's placement, and the flow's retry (one file since
   1d5e463, ``flow/eco_route.tcl``) routes the pin's net again. R32's two
-  ECOs routed without it. Preventing it in placement, as asked, does not
+  ECOs routed without it; R34's partition ECO met it on
+  ``u_timer.live[11]/SE``, and its second attempt was clean. Preventing it in placement, as asked, does not
   apply to that cause; it is not prevented.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.

@@ -25,8 +25,8 @@ The outlines are given below. The top is a 4:1 rectangle.
 ========= ====================== =========================== ======================
 Level     Die (um)               Run                          Closure build
 ========= ====================== =========================== ======================
-top       651.804 x 163.080      R07                          651.804 x 163.080 (R22)
-partition 146.988 x 123.120      R06                          146.988 x 123.120 (R21)
+top       651.804 x 163.080      R07                          651.804 x 163.080 (R35)
+partition 146.988 x 123.120      R06                          146.988 x 123.120 (R34)
 ========= ====================== =========================== ======================
 
 Pins on the north and south edges are on M5, and pins on the west and east
@@ -54,8 +54,8 @@ because their drops add. The shares and the sign-off figures are listed below.
 ========= ====== ============================ ============================
 Level     Share  Sign-off drop (R06, R07)     Closure build
 ========= ====== ============================ ============================
-partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.44%, VSS 0.39% (R21)
-top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R22)
+partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.45%, VSS 0.39% (R34)
+top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R35)
 ========= ====== ============================ ============================
 
 The drops assume 3.0 mW per 64x256 SRAM, 1.2 mW per 256x32, 2.5 mW for the
@@ -73,24 +73,25 @@ path arcs.
 
 The partition's ``core_clk`` insertion, the earliest and latest arrival at its
 register clock pins without derates, is given below for each corner. It was
-read from the hand-off views of the closure build (R19) by the hand-off view
-check (``make check-views``).
+read from the hand-off views of the make signoff of 8004dc4 (R34) by the
+hand-off view check (``make check-views``).
 
 ====== ============= ============= ==========
 Corner Earliest (ps) Latest (ps)   Skew (ps)
 ====== ============= ============= ==========
-SS     175.6         240.5         64.9
-TT     137.1         183.8         46.7
-FF     114.2         152.3         38.1
+SS     169.9         243.3         73.4
+TT     131.9         186.5         54.6
+FF     110.4         155.1         44.7
 ====== ============= ============= ==========
 
 Across both levels, flat, with the 5% late derate, the make signoff of
-76ff871 (R22) gives 526.6 ps insertion and 78.6 ps skew at SS, and 351.0 ps
-and 67.5 ps at FF (Lewes-RPL Project Checks, section 8). In R22 sign-off
-reads the top's ``core_clk`` latency as 444 ps at SS, 338 ps at TT and
-278 ps at FF, with 39 ps of skew, and ``reg_clk`` as 263 ps at SS. The
-closure build of 31a0962 (R20) gave 531.1 ps and 81.0 ps at SS, and 355.4 ps
-and 69.6 ps at FF.
+8004dc4 (R35) gives 531.5 ps insertion and 80.6 ps skew at SS, and 354.1 ps
+and 68.1 ps at FF (Lewes-RPL Project Checks, section 8). In R35 sign-off
+reads the top's ``core_clk`` latency as 450 ps at SS, 343 ps at TT and
+282 ps at FF, with 49.6 ps of skew, and ``reg_clk`` as 298 ps at SS. R35's
+top failed its sign-off run on the slew into ``reg_clk``'s gated branch
+(Lewes-RPL Runs, R35); its second ECO's repeater changes that branch's
+latency.
 
 5. Port budgets
 ===============

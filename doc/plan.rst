@@ -267,7 +267,7 @@ Across both levels R07 measured 507 ps of insertion and 89 ps of skew on
 extracted parasitics. The tree described here, with the trunk rule of 0.096 um
 and the split leaves, gave 489.8 ps and 64.0 ps at global routing on the
 floorplan of section 6.2, and the routed and extracted make signoff of
-76ff871 gives 526.6 ps and 78.6 ps at SS, 351.0 ps and 67.5 ps at FF (R22,
+8004dc4 gives 531.5 ps and 80.6 ps at SS, 354.1 ps and 68.1 ps at FF (R35,
 ``make check-flat-timing``). The trunk's wire R and C are fitted to an
 extracted trunk (Lewes-RPL Constraints, section 6).
 
@@ -276,7 +276,17 @@ router reads a trunk wire at the default width, so the second ECO finds the
 nets that the first one ran closer to a trunk wire than the wide wire's
 spacing of 0.072 um and routes them again under a rule of 0.128 um spacing
 on M6 and M7 (``flow/eco_lewes_rpl.tcl``). Routing the trunk itself again,
-as R18 did, moved the west branch 23 to 32 ps and broke hold.
+as R18 did, moved the west branch 23 to 32 ps and broke hold. The second
+ECO's router works over the whole design and can move nets that the stage
+did not list (R35), so the stage measures every net against the trunk again
+after routing, and a net still too close is routed under the rule in the
+next attempt.
+
+``reg_clk`` gets a small tree of its own, whose gated branch has its root at
+its sinks, 326 um from the port on the west edge. The tree builder leaves
+that wire without a buffer, and its slew follows the layer that routing
+takes (0.389 ns at SS on M4 in R35). The second ECO gives each load of a
+clock port over the slew limit a clock buffer halfway from the port.
 
 5.2 Scan
 --------

@@ -51,6 +51,9 @@ R30 lewes_rpl 808de50 global route (tr.) +26.7    0.0       -0.1      0        .
 R31 lewes_rpl 5f2c9e2 routed (trial)     +61.5    0.0       +5.7      0        0     74,914
 R32 lewes_rpl 428606d GDS (trial)        +47.2    0.0       +1.4      0        0     74,902
 R33 lewes_rpl 7856bd7 ECO 1 (trial)      +49.9    0.0       +0.2      0        0     .
+R34 rpl_link  8004dc4 GDS, sign-off PASS +15.9    0.0       +0.9      0        0     10,835
+R35 lewes_rpl 8004dc4 GDS, sign-off FAIL +16.6    0.0       +3.8      0        1     74,909
+R36 lewes_rpl 05c5b13 ECO 2 (trial)      +16.6    0.0       +3.8      0        0     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -86,6 +89,12 @@ stage. R33 is a trial of the top's
 global and detailed routing from R32's tree with the change of 7856bd7; its
 figures are the flow's final reading after its first ECO, which routed
 nothing again; its second ECO and sign-off did not run.
+R34 and R35 come from one call of ``make signoff`` in a fresh checkout of
+8004dc4; their areas are those of the routed stage. R35's DRC figure is the
+one spacing marker of the sign-off run's routing check (the router ended
+with none). R36 is a trial of the top's second ECO of 05c5b13 on R35's
+final database, with a sign-off run whose only failure is ``record``
+against R29's figures.
 
 2. Records
 ==========
@@ -122,4 +131,7 @@ nothing again; its second ECO and sign-off did not run.
 * R30 Top Trial: Setup Repaired Again After Hold at CTS (``r30_top_cts_setup.rst``)
 * R31 Top Trials: the Read Mux on M2 and the Trunk Band (``r31_top_read_mux_trunk.rst``)
 * R32 Top Trial Build of 428606d from Placement, and Trial R33 (``r32_top_refit_build.rst``)
+* R34 Partition of the Make Signoff of 8004dc4 (``r34_partition_signoff.rst``)
+* R35 Top of the Make Signoff of 8004dc4 (``r35_top_signoff.rst``)
+* R36 Top Trial: the Second ECO with Clock-Port Repeaters and a Trunk Check After Routing (``r36_top_eco_fix.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

@@ -14,9 +14,9 @@ because its own logic is only the walker, the register port and block, the
 reset synchronizers and the scan threading, and nothing was added to reach the
 early estimate of 15,000.
 
-![Top with the four partitions merged, below M5](runs/r22_lewes_rpl_gds.png)
+![Top with the four partitions merged, below M5](runs/r35_lewes_rpl_gds.png)
 
-The picture shows the top's GDS of R22 with the partitions' layouts merged, drawn
+The picture shows the top's GDS of R35 with the partitions' layouts merged, drawn
 below M5: the four partitions in a row, each with its four replay-buffer banks
 and metadata store, the table column between `u_link1` and `u_link2`, the
 north strip of fabric port buffers and the south strip with the walker,
@@ -24,88 +24,82 @@ register block and adapter port buffers.
 
 ## Status
 
-Both levels are **signed off** by the sign-off command in the latest call of
-`make signoff`, of commit bcaa32f in a fresh checkout with `build/` empty
-(R28, R29): **SIGNOFF PASS** for the partition (28 checks) and for the top
-(29 checks, lock and levels among them). Not every project check passed in
-that call: three failed at the top (stage margins, R and C fit, trunk R and
-C). Scan shift, four-state reset, SLVT, IR share, flat timing and hand-off
-views passed at both levels.
+The design is **not signed off**. The latest call of `make signoff`, of
+commit 8004dc4 in a fresh checkout with `build/` empty (R34, R35, from 04:43
+to 09:29 UTC on 2026-12-25), gives **SIGNOFF PASS** for the partition (28
+checks) and **SIGNOFF FAIL** for the top: 27 checks pass, lock and levels
+among them, and two fail.
 
-The top's flow has changed since, each change from a diagnosed cause and
-built in trials of the top on R28's partition. No `make signoff` has run on
-these changes yet.
+- `electrical`: the slew at `clkbuf_0_reg_clk/A` is 0.389 ns at SS against
+  0.32 ns. The tree builder stands the root of `reg_clk`'s gated branch 326 um
+  from the port, and the port's net reaches it with no buffer. In R32 that
+  net ran on M6; in R35 the global-route repair dropped its rule and it ran
+  on M4.
+- `routing`: one M6 spacing marker, `_3452_` 0.064 um from a trunk wire
+  where the layer's table asks 0.072 um. The top's second ECO checks the
+  trunk's clearance before it routes, and its router moved `_3452_` there
+  afterwards, in its passes over 86 markers.
 
-- The register port's read mux lost up to 120 ps between global routing and
-  extraction (R29), while the median endpoint lost 0.9 ps. Its select and
-  data nets ran straight on M2 for up to 124 um, and OpenRCX puts 70 to 88%
-  of such a run's capacitance on one end. The top now holds back 0.65 of M2
-  at global routing (5f2c9e2). Its first setup repair there also times wire
-  delays late by 1.55, since long nets on M4 and M6 still took 1.2 to 2.1
-  times their estimated wire delay (7856bd7). Trial R33 read +49.9 ps on the
-  routes before the ECO, against -9.1 ps in R29 and -3.7 ps in R32.
-- The trunk's branch wires hopped between M6 and M4 beside leaf buffers that
-  stood under a pair of M6 power straps. The leaf buffers now stand in the
-  M6 band between strap pairs, and the branches run on M6 (R31). The trunk
-  and the top's layer R and C were fitted again on R31 (b764201, 428606d).
-- Trial build R32 (428606d, from the top's placement): the trunk check (R
-  0.984, C 0.982) and the R and C fit (worst path -8.3%) pass, and the
-  stage-margin check fails only at global route (-3.7 ps before the ECO),
-  which 7856bd7 addresses: on trial R33, from R32's tree to its first ECO, the
-  check passes at the top. R32's top sign-off run passed
-  every check of the design (setup +47.2 ps, hold +1.4 ps) and failed only
-  `record`, since `runs/signoff.csv` holds R29's figures; flat timing passed
-  (skew 87.9 ps at SS).
-- DRT-1231 stopped one ECO route at each level in R28 and R29 at pins beside
-  which the ECO had added or moved no cell, so it does not come from the
-  ECO's placement; the flow's retry, now one file for both levels, routes the
-  net again (R31). R32's ECOs did not meet it.
+Every project check of the call passed: scan shift, four-state reset, SLVT,
+IR share, flat timing (skew 80.6 ps at SS, hold +3.8 ps at FF), stage
+margins at both levels, hand-off views, the R and C fit of both levels and
+the trunk check (R 0.984, C 1.012). The stage margins, the R and C fit and
+the trunk check had failed in the call of bcaa32f (R29); the changes that
+closed them were built in trials R31 to R33.
 
-The figures in the targets table come from the call of bcaa32f (15:58 to
-21:33 UTC on 2026-12-24, 5 h 35 min), which ended with make's error for the
-failed checks. The next step is one `make signoff` at the current commit.
+Both failures are repaired in the top's second ECO since the call: a load
+of a clock port over the slew limit gets a repeater halfway from the port,
+and every net is measured against the trunk again after routing. A net
+still too close is listed for the next attempt, which routes it under the
+clearance rule (05c5b13). Trial R36 ran that stage on R35's final
+database: the top's sign-off run then passes every design check, with
+`electrical` and `routing` (setup +16.6 ps at SS, hold +3.75 ps at FF,
+worst slew 270 ps), and fails only `record`, against the R29 figures that
+its checkout held. No `make signoff` has run on 05c5b13, and that is the
+next step.
 
-`signoff/pending` is empty: the stage-margin check is a project check, not a
-sign-off item. The RTL was frozen at 0e5b40d. Its one later change writes
-the context write-back's constant last-valid bit in `rtl/rule_walker.sv`,
-because equiv and rtl failed on the SRAM input that synthesis tied high
-(R07).
+`signoff/pending` is empty: both failures are faults of the design's flow,
+not of the sign-off command, and neither has had three attempts. The RTL
+was frozen at 0e5b40d. Its one later change writes the context
+write-back's constant last-valid bit in `rtl/rule_walker.sv`, because equiv
+and rtl failed on the SRAM input that synthesis tied high (R07).
 
 ## Targets
 
 Each target is given against the latest measured figure and the run that
-measured it. Figures that involve the fakeram macros rest on their typical-only
-abstract views and are estimates. Every figure comes from one call of `make
-signoff` at commit bcaa32f: the partition from R28, the top from R29, and the
-project checks from the `make -k checks` of that call, on the same folder. Three rows add, after the call's figure, the figure of a later trial of
-the top (R32, R33), named with its commit.
+measured it. Figures that involve the fakeram macros rest on their
+typical-only abstract views and are estimates. Every figure comes from the
+one call of `make signoff` at commit 8004dc4: the partition from R34, the
+top from R35, and the project checks from the `make -k checks` of that
+call, on the same folder.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Partition setup and hold, sign-off | 0 ps or better | +21.6 ps (SS), +1.1 ps (FF) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Top setup and hold, sign-off, func | 0 ps or better | +27.6 ps (SS), +1.4 ps (FF) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Top setup, sign-off, shift | 0 ps or better | +4,447.9 ps at SS | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 545.0 ps, 96.2 ps at SS; 366.4 ps, 82.4 ps at FF (flat setup +9.4 ps SS, hold +20.3 ps SS and +5.7 ps FF) | `make check-flat-timing` of R28 and R29 | bcaa32f |
-| Clock slew at TT, register pins | 60 ps | 25.5 ps (partition), 15.2 ps (top) | [R28](runs/r28_partition_signoff.rst), [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Static IR drop, partition | 1% | VDD 0.43%, VSS 0.39% | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Static IR drop, both levels | 3% per rail | VDD 1.30%, VSS 1.24% | `make check-ir` of R28 and R29 | bcaa32f |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| SLVT share | at most 28% | 7.05% (partition), 3.73% (top), 6.82% (chip) | `make check-slvt` of R28 and R29 | bcaa32f |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R28) | bcaa32f |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R28) | bcaa32f |
-| Mutants caught, partition | 85%, 70% in control logic | 30 of 30, 19 of 20 | [R28](runs/r28_partition_signoff.rst) | bcaa32f |
-| Mutants caught, top | 85%, 70% in control logic | 29 of 30, 20 of 20 | [R29](runs/r29_top_signoff.rst) | bcaa32f |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R28, R29 | bcaa32f |
-| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R28 and R29 | bcaa32f |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | **not met** at the top's placement estimate: 2 of 200 path delays beyond 10% (worst -11.2%); top global route C 1.014, every path within 10%; partition C 1.011 (global route), 1.011 (placement), every path within 10%. Trial build R32 (428606d): top passes, C 1.018 and 1.006, worst -8.1% and -8.3% | `make check-rc-fit` of R28 and R29; of R32 | bcaa32f; 428606d |
-| Trunk R and C | 10% on R, 5% on C | **not met**: R 0.918, C 0.927 of the extracted over 6 trunk nets (values fitted on R20; R25 read R 1.095, C 0.963). Trial build R32 (values fitted on R31): R 0.984, C 0.982 | `make check-trunk` of R29; of R32 | bcaa32f; 428606d |
-| Stage setup margins | each consumed by the next stage, WNS never negative | **not met** at the top: tree stage +20.4 ps of 55 ps, -4.1 ps at global route; global-route stage +46.6 ps of 105 ps, -9.1 ps before the ECO. Partition met: 3.2 of 70, -18.6 of 55, 2.3 of 30 ps consumed, no stage negative. Trial build R32 (428606d): placement and tree met (36.0 of 70, 35.9 of 55 ps), -3.7 ps before the ECO; trial R33 (7856bd7, from R32's tree to its first ECO): met, +42.4 ps after the global-route repair, +49.9 ps before the ECO | `make check-stage-margins` of R28 and R29; of R32; R33 | bcaa32f; 428606d; 7856bd7 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 27 checks pass, lock and levels included; `electrical` (slew 0.389 ns at `clkbuf_0_reg_clk/A`, limit 0.32) and `routing` (one M6 spacing marker beside the trunk) fail | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Partition setup and hold, sign-off | 0 ps or better | +15.9 ps (SS), +0.9 ps (FF) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Top setup and hold, sign-off, func | 0 ps or better | +16.6 ps (SS), +3.8 ps (FF) | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Top setup, sign-off, shift | 0 ps or better | +4,438.0 ps at SS | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 531.5 ps, 80.6 ps at SS; 354.1 ps, 68.1 ps at FF (flat setup +12.9 ps SS, hold +19.7 ps SS and +3.8 ps FF) | `make check-flat-timing` of R34 and R35 | 8004dc4 |
+| Clock slew at TT, register pins | 60 ps | 47.2 ps (partition, at a lockup latch), 14.6 ps (top) | [R34](runs/r34_partition_signoff.rst), [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Slew, every pin | 320 ps | 261 ps (partition); **0.389 ns** at `clkbuf_0_reg_clk/A` (top) | [R34](runs/r34_partition_signoff.rst), [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Static IR drop, partition | 1% | VDD 0.45%, VSS 0.39% | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.25% | `make check-ir` of R34 and R35 | 8004dc4 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| SLVT share | at most 28% | 7.06% (partition), 4.80% (top), 6.90% (chip) | `make check-slvt` of R34 and R35 | 8004dc4 |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R34) | 8004dc4 |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R34) | 8004dc4 |
+| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
+| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 100% | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R34, R35 | 8004dc4 |
+| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R34 and R35 | 8004dc4 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.012 (global route) and 1.012 (placement), paths -1.2% to +9.3%; top C 1.023 and 1.005, paths -5.2% to +1.9% | `make check-rc-fit` of R34 and R35 | 8004dc4 |
+| Trunk R and C | 10% on R, 5% on C | met: R 0.984, C 1.012 of the extracted over 6 trunk nets | `make check-trunk` of R35 | 8004dc4 |
+| Stage setup margins | each consumed by the next stage, WNS never negative | met at both levels: partition 3.2 of 70, -20.2 of 55, 1.0 of 30 ps consumed; top 36.0 of 70, 26.0 of 55, 0.1 of 105 ps; no stage negative | `make check-stage-margins` of R34 and R35 | 8004dc4 |
 
 ## Layout of the repository
 
