@@ -297,8 +297,8 @@ which used these values, is in section 8.
 8. Results
 ==========
 
-The checks ran in the one call of ``make signoff`` at commit 8004dc4, after
-both sign-off runs, on the partition of R34 and the top of R35 (``make -k
+The checks ran in the one call of ``make signoff`` at commit 5edec61, after
+both sign-off runs, on the partition of R37 and the top of R38 (``make -k
 checks``). The table lists their figures.
 
 ================ ============================================== ======
@@ -313,10 +313,10 @@ SLVT             7.06% partition, 4.80% top, 6.90% chip         pass
 utilization      61.6% partition, 76.7% top                     pass
 IR share         partition VDD 0.445% VSS 0.393%, top VDD       pass
                  0.868% VSS 0.853%, sums 1.313% and 1.246%
-flat timing, SS  setup +12.9 ps, hold +19.7 ps, insertion       pass
-                 531.5 ps, skew 80.6 ps
-flat timing, FF  setup +180.2 ps, hold +3.8 ps, insertion       pass
-                 354.1 ps, skew 68.1 ps
+flat timing, SS  setup +12.3 ps, hold +19.7 ps, insertion       pass
+                 531.4 ps, skew 80.4 ps
+flat timing, FF  setup +180.3 ps, hold +3.8 ps, insertion       pass
+                 354.0 ps, skew 67.9 ps
 stage margins    both levels hold (tables below)                pass
 views            LEF, Liberty and SDC agree with GDS and own    pass
                  timing
@@ -327,11 +327,16 @@ R and C, top     global route C 1.023, delay -3.1% to +1.9%;    pass
 trunk R and C    R 0.984, C 1.012 of the extracted              pass
 ================ ============================================== ======
 
-Every project check passed in this call, while the top's sign-off run
-failed on two items (R35, sections 3 and 4). The earlier calls' tables are
-in their records (R22, R25, R29) and in the history of this file.
+Every project check passed in this call, and both sign-off runs gave
+SIGNOFF PASS (R37, R38). The call of 8004dc4 (R34, R35) gave the same
+figures but for flat timing (setup +12.9 ps, insertion 531.5 ps and skew
+80.6 ps at SS), whose top had no repeater on ``reg_clk``; its top's
+sign-off run failed on two items (R35, sections 3 and 4). The earlier
+calls' tables are in their records (R22, R25, R29) and in the history of
+this file.
 
-The partition's stage table (R34) is listed below (setup WNS at SS in ps).
+The partition's stage table (R37, equal to R34's) is listed below (setup
+WNS at SS in ps).
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
@@ -342,7 +347,7 @@ global route +16.3     30       +15.3 (extract) 1.0      within margin
 ECO          +15.3     0        sign-off        .        met
 ============ ========= ======== =============== ======== ============================
 
-The top's stage table (R35) is listed below.
+The top's stage table (R38, equal to R35's) is listed below.
 
 ============ ========= ======== =============== ======== ============================
 Stage        WNS after Margin   Next, before    Consumed Result
@@ -514,6 +519,8 @@ R34   partition 70, 55, 30              held (+28.0 ps before the GR repair, +15
                                         before the ECO)
 R35   top       70, 55, 105             held (+30.9 ps before the GR repair, +19.2 ps
                                         after it, +19.1 ps before the ECO)
+R37   partition 70, 55, 30              held (as R34)
+R38   top       70, 55, 105             held (as R35)
 ===== ========= ======================= =================================================
 
 11. Hand-off views
@@ -601,21 +608,20 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The last ``make signoff`` in a fresh checkout is that of 8004dc4 (R34,
-  R35). The partition gives SIGNOFF PASS; the top fails on two items, the
-  slew at ``clkbuf_0_reg_clk/A`` (0.389 ns at SS) and one M6 spacing marker
-  between ``_3452_`` and the trunk. Every project check of the call passed,
-  the stage margins, the R and C fit and the trunk check among them.
-* The top's second ECO now gives a clock port's load over the slew limit a
-  repeater halfway from the port, and measures every net against the trunk
-  after routing, stopping with the nets for the next attempt where one is
-  too close (trial R36). The tree stage still leaves the wire from
-  ``reg_clk`` to its gated branch's root unbuffered; its slew depends on the
-  layer that global routing gives it (M6 in R32, M4 in R35).
-* The second ECO's router works over the whole design and began from 86
-  markers in R35 with no net changed; which of its passes moves a net
-  beside the trunk is not known, since the first ECO's database is not
-  kept.
+* The last ``make signoff`` in a fresh checkout is that of 5edec61 (R37,
+  R38): SIGNOFF PASS at both levels, and every project check passed.
+* The tree stage still leaves the wire from ``reg_clk`` to its gated
+  branch's root unbuffered; its slew depends on the layer that global
+  routing gives it (M6 in R32, M4 in R35 and R38). The top's second ECO
+  gives that load a repeater halfway from the port when its slew misses
+  (R36, R38).
+* The second ECO's router works over the whole design and began from 128
+  markers in R38 with two nets changed; in R35 and in R38's first attempt
+  its repair passes moved ``_3452_`` beside the trunk. The check after
+  routing stopped that attempt (FLW-0172), and the second attempt, with
+  the net under the clearance rule, was clean (R38, section 2). Which pass
+  moves the net was not established; each extra attempt costs about 29
+  minutes.
 * The partition's global routing: M6 held back by a tenth cured the tree's
   detour round the metadata SRAM (R27, R28). The tree buffer still stands
   west of that SRAM with most of its sinks east; moving such buffers to
@@ -629,8 +635,8 @@ copies, not through make, and the LEF and SDC parts were not run again.
   with no cell added or moved within 3 um (R31, section 6): the stop does
   not come from the ECO's placement, and the flow's retry (one file since
   1d5e463, ``flow/eco_route.tcl``) routes the pin's net again. R32's two
-  ECOs routed without it; R34's partition ECO met it on
-  ``u_timer.live[11]/SE``, and its second attempt was clean. Preventing it in placement, as asked, does not
+  ECOs routed without it; R34's and R37's partition ECOs met it on
+  ``u_timer.live[11]/SE``, and their second attempts were clean. Preventing it in placement, as asked, does not
   apply to that cause; it is not prevented.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.

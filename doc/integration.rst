@@ -25,8 +25,8 @@ The outlines are given below. The top is a 4:1 rectangle.
 ========= ====================== =========================== ======================
 Level     Die (um)               Run                          Closure build
 ========= ====================== =========================== ======================
-top       651.804 x 163.080      R07                          651.804 x 163.080 (R35)
-partition 146.988 x 123.120      R06                          146.988 x 123.120 (R34)
+top       651.804 x 163.080      R07                          651.804 x 163.080 (R38)
+partition 146.988 x 123.120      R06                          146.988 x 123.120 (R37)
 ========= ====================== =========================== ======================
 
 Pins on the north and south edges are on M5, and pins on the west and east
@@ -54,8 +54,8 @@ because their drops add. The shares and the sign-off figures are listed below.
 ========= ====== ============================ ============================
 Level     Share  Sign-off drop (R06, R07)     Closure build
 ========= ====== ============================ ============================
-partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.45%, VSS 0.39% (R34)
-top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R35)
+partition 1.0%   VDD 0.98%, VSS 0.71%         VDD 0.45%, VSS 0.39% (R37)
+top       2.0%   VDD 0.92%, VSS 0.82%         VDD 0.87%, VSS 0.85% (R38)
 ========= ====== ============================ ============================
 
 The drops assume 3.0 mW per 64x256 SRAM, 1.2 mW per 256x32, 2.5 mW for the
@@ -73,7 +73,7 @@ path arcs.
 
 The partition's ``core_clk`` insertion, the earliest and latest arrival at its
 register clock pins without derates, is given below for each corner. It was
-read from the hand-off views of the make signoff of 8004dc4 (R34) by the
+read from the hand-off views of the make signoff of 5edec61 (R37) by the
 hand-off view check (``make check-views``).
 
 ====== ============= ============= ==========
@@ -85,13 +85,13 @@ FF     110.4         155.1         44.7
 ====== ============= ============= ==========
 
 Across both levels, flat, with the 5% late derate, the make signoff of
-8004dc4 (R35) gives 531.5 ps insertion and 80.6 ps skew at SS, and 354.1 ps
-and 68.1 ps at FF (Lewes-RPL Project Checks, section 8). In R35 sign-off
+5edec61 (R38) gives 531.4 ps insertion and 80.4 ps skew at SS, and 354.0 ps
+and 67.9 ps at FF (Lewes-RPL Project Checks, section 8). In R38 sign-off
 reads the top's ``core_clk`` latency as 450 ps at SS, 343 ps at TT and
-282 ps at FF, with 49.6 ps of skew, and ``reg_clk`` as 298 ps at SS. R35's
-top failed its sign-off run on the slew into ``reg_clk``'s gated branch
-(Lewes-RPL Runs, R35); its second ECO's repeater changes that branch's
-latency.
+282 ps at FF, with 49.6 ps of skew, and ``reg_clk`` as 256 ps at SS, 199 ps
+at TT and 168 ps at FF, with 41.4 ps of port skew at SS against the
+specification's 500 ps. The second ECO's repeater on ``reg_clk``'s port net
+moved that clock's mean arrival at SS from 298 ps (R35) to 256 ps.
 
 5. Port budgets
 ===============

@@ -267,7 +267,7 @@ Across both levels R07 measured 507 ps of insertion and 89 ps of skew on
 extracted parasitics. The tree described here, with the trunk rule of 0.096 um
 and the split leaves, gave 489.8 ps and 64.0 ps at global routing on the
 floorplan of section 6.2, and the routed and extracted make signoff of
-8004dc4 gives 531.5 ps and 80.6 ps at SS, 354.1 ps and 68.1 ps at FF (R35,
+5edec61 gives 531.4 ps and 80.4 ps at SS, 354.0 ps and 67.9 ps at FF (R38,
 ``make check-flat-timing``). The trunk's wire R and C are fitted to an
 extracted trunk (Lewes-RPL Constraints, section 6).
 
@@ -280,13 +280,14 @@ as R18 did, moved the west branch 23 to 32 ps and broke hold. The second
 ECO's router works over the whole design and can move nets that the stage
 did not list (R35), so the stage measures every net against the trunk again
 after routing, and a net still too close is routed under the rule in the
-next attempt.
+next attempt (R38: ``_3452_``, routed clear in the second attempt).
 
 ``reg_clk`` gets a small tree of its own, whose gated branch has its root at
 its sinks, 326 um from the port on the west edge. The tree builder leaves
 that wire without a buffer, and its slew follows the layer that routing
 takes (0.389 ns at SS on M4 in R35). The second ECO gives each load of a
-clock port over the slew limit a clock buffer halfway from the port.
+clock port over the slew limit a clock buffer halfway from the port (R38:
+worst slew in the design 269.6 ps at SS).
 
 5.2 Scan
 --------

@@ -54,6 +54,8 @@ R33 lewes_rpl 7856bd7 ECO 1 (trial)      +49.9    0.0       +0.2      0        0
 R34 rpl_link  8004dc4 GDS, sign-off PASS +15.9    0.0       +0.9      0        0     10,835
 R35 lewes_rpl 8004dc4 GDS, sign-off FAIL +16.6    0.0       +3.8      0        1     74,909
 R36 lewes_rpl 05c5b13 ECO 2 (trial)      +16.6    0.0       +3.8      0        0     .
+R37 rpl_link  5edec61 GDS, sign-off PASS +15.9    0.0       +0.9      0        0     10,835
+R38 lewes_rpl 5edec61 GDS, sign-off PASS +16.6    0.0       +3.8      0        0     74,909
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -95,6 +97,9 @@ one spacing marker of the sign-off run's routing check (the router ended
 with none). R36 is a trial of the top's second ECO of 05c5b13 on R35's
 final database, with a sign-off run whose only failure is ``record``
 against R29's figures.
+R37 and R38 come from one call of ``make signoff`` in a fresh checkout of
+5edec61; their areas are those of the routed stage. Every stage up to the
+top's first ECO repeated R34's and R35's figures.
 
 2. Records
 ==========
@@ -134,4 +139,6 @@ against R29's figures.
 * R34 Partition of the Make Signoff of 8004dc4 (``r34_partition_signoff.rst``)
 * R35 Top of the Make Signoff of 8004dc4 (``r35_top_signoff.rst``)
 * R36 Top Trial: the Second ECO with Clock-Port Repeaters and a Trunk Check After Routing (``r36_top_eco_fix.rst``)
+* R37 Partition of the Make Signoff of 5edec61 (``r37_partition_signoff.rst``)
+* R38 Top of the Make Signoff of 5edec61 (``r38_top_signoff.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

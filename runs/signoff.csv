@@ -3,19 +3,19 @@ lewes_rpl,bench_link_gbps,281.63
 lewes_rpl,bench_measure_end_ns,19495.8
 lewes_rpl,bench_measure_start_ns,4951.78
 lewes_rpl,bench_nak_to_replay_cycles,11
-lewes_rpl,cell_area_um2,1390.6
+lewes_rpl,cell_area_um2,1390.92
 lewes_rpl,core_area_um2,97608.4
 lewes_rpl,die_area_um2,106296
 lewes_rpl,excepted_endpoints,624
 lewes_rpl,exceptions,21
-lewes_rpl,hold_slack_ns,0.003765
+lewes_rpl,hold_slack_ns,0.003776
 lewes_rpl,max_delays_ns,18.218
 lewes_rpl,period_ns,0.909
-lewes_rpl,power_mw,172.436
-lewes_rpl,setup_slack_ns,0.016583
+lewes_rpl,power_mw,172.438
+lewes_rpl,setup_slack_ns,0.01658
 lewes_rpl,synth_cells,4789
 lewes_rpl,timed_endpoints,9976
-lewes_rpl,wire_length_um,239033
+lewes_rpl,wire_length_um,239063
 rpl_link,bench_link_gbps,281.63
 rpl_link,bench_measure_end_ns,19495.8
 rpl_link,bench_measure_start_ns,4951.78

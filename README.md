@@ -14,9 +14,9 @@ because its own logic is only the walker, the register port and block, the
 reset synchronizers and the scan threading, and nothing was added to reach the
 early estimate of 15,000.
 
-![Top with the four partitions merged, below M5](runs/r35_lewes_rpl_gds.png)
+![Top with the four partitions merged, below M5](runs/r38_lewes_rpl_gds.png)
 
-The picture shows the top's GDS of R35 with the partitions' layouts merged, drawn
+The picture shows the top's GDS of R38 with the partitions' layouts merged, drawn
 below M5: the four partitions in a row, each with its four replay-buffer banks
 and metadata store, the table column between `u_link1` and `u_link2`, the
 north strip of fabric port buffers and the south strip with the walker,
@@ -24,82 +24,69 @@ register block and adapter port buffers.
 
 ## Status
 
-The design is **not signed off**. The latest call of `make signoff`, of
-commit 8004dc4 in a fresh checkout with `build/` empty (R34, R35, from 04:43
-to 09:29 UTC on 2026-12-25), gives **SIGNOFF PASS** for the partition (28
-checks) and **SIGNOFF FAIL** for the top: 27 checks pass, lock and levels
-among them, and two fail.
+Both levels are **signed off**: the latest call of `make signoff`, of
+commit 5edec61 in a fresh checkout with `build/` empty (R37, R38, from
+11:36 to 16:37 UTC on 2026-12-25), gives **SIGNOFF PASS** for the
+partition (28 checks) and for the top (29 checks), with the locked limits
+compared (`lock`) and the partition judged inside the top (`levels`).
+Every project check of `make -k checks` in that call passed: scan shift,
+four-state reset, SLVT, IR share, flat timing (skew 80.4 ps at SS, hold
++3.8 ps at FF), stage margins at both levels, hand-off views, the R and C
+fit of both levels and the trunk check (R 0.984, C 1.012).
 
-- `electrical`: the slew at `clkbuf_0_reg_clk/A` is 0.389 ns at SS against
-  0.32 ns. The tree builder stands the root of `reg_clk`'s gated branch 326 um
-  from the port, and the port's net reaches it with no buffer. In R32 that
-  net ran on M6; in R35 the global-route repair dropped its rule and it ran
-  on M4.
-- `routing`: one M6 spacing marker, `_3452_` 0.064 um from a trunk wire
-  where the layer's table asks 0.072 um. The top's second ECO checks the
-  trunk's clearance before it routes, and its router moved `_3452_` there
-  afterwards, in its passes over 86 markers.
+The call of 8004dc4 (R34, R35) had failed the top on two items, the slew
+into `reg_clk`'s gated branch (0.389 ns at SS) and one M6 spacing marker
+beside the trunk. The top's second ECO of 05c5b13 repairs both: a load of
+a clock port over the slew limit gets a repeater halfway from the port, and
+every net is measured against the trunk again after routing. In R38 the
+router moved `_3452_` beside the trunk again in the first attempt; the
+check after routing stopped it (FLW-0172), and make's second attempt
+routed that net under the clearance rule and ended clean.
 
-Every project check of the call passed: scan shift, four-state reset, SLVT,
-IR share, flat timing (skew 80.6 ps at SS, hold +3.8 ps at FF), stage
-margins at both levels, hand-off views, the R and C fit of both levels and
-the trunk check (R 0.984, C 1.012). The stage margins, the R and C fit and
-the trunk check had failed in the call of bcaa32f (R29); the changes that
-closed them were built in trials R31 to R33.
+`signoff run --release` has not yet been run on this build, so tag `v1.0`
+stays on 31a0962 (section Release 1.0).
 
-Both failures are repaired in the top's second ECO since the call: a load
-of a clock port over the slew limit gets a repeater halfway from the port,
-and every net is measured against the trunk again after routing. A net
-still too close is listed for the next attempt, which routes it under the
-clearance rule (05c5b13). Trial R36 ran that stage on R35's final
-database: the top's sign-off run then passes every design check, with
-`electrical` and `routing` (setup +16.6 ps at SS, hold +3.75 ps at FF,
-worst slew 270 ps), and fails only `record`, against the R29 figures that
-its checkout held. No `make signoff` has run on 05c5b13, and that is the
-next step.
-
-`signoff/pending` is empty: both failures are faults of the design's flow,
-not of the sign-off command, and neither has had three attempts. The RTL
-was frozen at 0e5b40d. Its one later change writes the context
-write-back's constant last-valid bit in `rtl/rule_walker.sv`, because equiv
-and rtl failed on the SRAM input that synthesis tied high (R07).
+`signoff/pending` is empty. The RTL was frozen at 0e5b40d. Its one later
+change writes the context write-back's constant last-valid bit in
+`rtl/rule_walker.sv`, because equiv and rtl failed on the SRAM input that
+synthesis tied high (R07).
 
 ## Targets
 
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their
 typical-only abstract views and are estimates. Every figure comes from the
-one call of `make signoff` at commit 8004dc4: the partition from R34, the
-top from R35, and the project checks from the `make -k checks` of that
+one call of `make signoff` at commit 5edec61: the partition from R37, the
+top from R38, and the project checks from the `make -k checks` of that
 call, on the same folder.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 27 checks pass, lock and levels included; `electrical` (slew 0.389 ns at `clkbuf_0_reg_clk/A`, limit 0.32) and `routing` (one M6 spacing marker beside the trunk) fail | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Partition setup and hold, sign-off | 0 ps or better | +15.9 ps (SS), +0.9 ps (FF) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Top setup and hold, sign-off, func | 0 ps or better | +16.6 ps (SS), +3.8 ps (FF) | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Top setup, sign-off, shift | 0 ps or better | +4,438.0 ps at SS | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 531.5 ps, 80.6 ps at SS; 354.1 ps, 68.1 ps at FF (flat setup +12.9 ps SS, hold +19.7 ps SS and +3.8 ps FF) | `make check-flat-timing` of R34 and R35 | 8004dc4 |
-| Clock slew at TT, register pins | 60 ps | 47.2 ps (partition, at a lockup latch), 14.6 ps (top) | [R34](runs/r34_partition_signoff.rst), [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Slew, every pin | 320 ps | 261 ps (partition); **0.389 ns** at `clkbuf_0_reg_clk/A` (top) | [R34](runs/r34_partition_signoff.rst), [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Static IR drop, partition | 1% | VDD 0.45%, VSS 0.39% | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.25% | `make check-ir` of R34 and R35 | 8004dc4 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| SLVT share | at most 28% | 7.06% (partition), 4.80% (top), 6.90% (chip) | `make check-slvt` of R34 and R35 | 8004dc4 |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R34) | 8004dc4 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R34) | 8004dc4 |
-| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R34](runs/r34_partition_signoff.rst) | 8004dc4 |
-| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 100% | [R35](runs/r35_top_signoff.rst) | 8004dc4 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R34, R35 | 8004dc4 |
-| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R34 and R35 | 8004dc4 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.012 (global route) and 1.012 (placement), paths -1.2% to +9.3%; top C 1.023 and 1.005, paths -5.2% to +1.9% | `make check-rc-fit` of R34 and R35 | 8004dc4 |
-| Trunk R and C | 10% on R, 5% on C | met: R 0.984, C 1.012 of the extracted over 6 trunk nets | `make check-trunk` of R35 | 8004dc4 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | met at both levels: partition 3.2 of 70, -20.2 of 55, 1.0 of 30 ps consumed; top 36.0 of 70, 26.0 of 55, 0.1 of 105 ps; no stage negative | `make check-stage-margins` of R34 and R35 | 8004dc4 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Partition setup and hold, sign-off | 0 ps or better | +15.9 ps (SS), +0.9 ps (FF) | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Top setup and hold, sign-off, func | 0 ps or better | +16.6 ps (SS), +3.8 ps (FF) | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Top setup, sign-off, shift | 0 ps or better | +4,438.0 ps at SS | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 531.4 ps, 80.4 ps at SS; 354.0 ps, 67.9 ps at FF (flat setup +12.3 ps SS, hold +19.7 ps SS and +3.8 ps FF) | `make check-flat-timing` of R37 and R38 | 5edec61 |
+| Clock slew at TT, register pins | 60 ps | 47.2 ps (partition, at a lockup latch), 14.6 ps (top) | [R37](runs/r37_partition_signoff.rst), [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Slew, every pin | 320 ps | 261 ps (partition); 269.6 ps at `_6241_/A1` (top) | [R37](runs/r37_partition_signoff.rst), [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Static IR drop, partition | 1% | VDD 0.45%, VSS 0.39% | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Static IR drop, both levels | 3% per rail | VDD 1.31%, VSS 1.25% | `make check-ir` of R37 and R38 | 5edec61 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 23,665 | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,789 | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| SLVT share | at most 28% | 7.06% (partition), 4.80% (top), 6.90% (chip) | `make check-slvt` of R37 and R38 | 5edec61 |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R37) | 5edec61 |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R37) | 5edec61 |
+| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R37](runs/r37_partition_signoff.rst) | 5edec61 |
+| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 100% | [R38](runs/r38_top_signoff.rst) | 5edec61 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R37, R38 | 5edec61 |
+| Scan chains | every chain shifts | 8 partition chains (3,668 flops), 12 top chains (15,845 flops) pass | `make check-scan-*` of R37 and R38 | 5edec61 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.012 (global route) and 1.012 (placement), paths -1.2% to +9.3%; top C 1.023 and 1.005, paths -5.2% to +1.9% | `make check-rc-fit` of R37 and R38 | 5edec61 |
+| Trunk R and C | 10% on R, 5% on C | met: R 0.984, C 1.012 of the extracted over 6 trunk nets | `make check-trunk` of R38 | 5edec61 |
+| Stage setup margins | each consumed by the next stage, WNS never negative | met at both levels: partition 3.2 of 70, -20.2 of 55, 1.0 of 30 ps consumed; top 36.0 of 70, 26.0 of 55, 0.1 of 105 ps; no stage negative | `make check-stage-margins` of R37 and R38 | 5edec61 |
 
 ## Layout of the repository
 
