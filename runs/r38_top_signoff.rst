@@ -155,7 +155,22 @@ stage, and with it the route and congestion pictures, are R35's
 Every project check of the call passed. The call ended at 16:37 UTC (5 h
 1 min) with make's success.
 
-5. Not checked
+5. Release runs
+===============
+
+``signoff run signoff/NAME.toml --release`` ran on the same build at both
+levels (16:37 to 17:13 UTC), each with its own
+``--out``, after the call had written its figures to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS rpl_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lewes_rpl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check, not applicable in the call's ``--record`` runs,
+compared the figures with ``runs/signoff.csv`` and passed at both levels.
+
+6. Not checked
 ==============
 
 * The tree stage still leaves ``reg_clk``'s port net to the gated root

@@ -43,8 +43,9 @@ router moved `_3452_` beside the trunk again in the first attempt; the
 check after routing stopped it (FLW-0172), and make's second attempt
 routed that net under the clearance rule and ended clean.
 
-`signoff run --release` has not yet been run on this build, so tag `v1.0`
-stays on 31a0962 (section Release 1.0).
+`signoff run --release` on the same build also gives SIGNOFF PASS at both
+levels (29 and 30 checks, `record` compared with the call's
+`runs/signoff.csv`; R38, section 5). Release 1.1 is tagged `v1.1`.
 
 `signoff/pending` is empty. The RTL was frozen at 0e5b40d. Its one later
 change writes the context write-back's constant last-valid bit in
@@ -138,6 +139,25 @@ abstract of the partition, and the floorplan check of both levels.
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
+
+## Release 1.1
+
+Release 1.1 rests on the build of commit 5edec61 (R37, R38), made by one
+call of `make signoff` in a fresh checkout with `build/` empty. The tag
+`v1.1` stands on the commit that records that build; it differs from
+5edec61 only in `runs/`, `doc/` and this file.
+
+State at this release:
+
+* signed off: SIGNOFF PASS at both levels, in the ordinary run of the call
+  and in the release run on the same build, with the locked limits
+  compared;
+* met: every target of the table above, and every project check of
+  `make -k checks` of the call;
+* open: the items of the Lewes-RPL Project Checks, section 12 (among them
+  the partition's hold of +0.9 ps at FF, the `reg_clk` port wire that the
+  tree stage leaves unbuffered and the second ECO repairs, and the
+  router's move of `_3452_` that costs one more ECO attempt).
 
 ## Release 1.0
 
