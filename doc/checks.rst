@@ -610,6 +610,9 @@ copies, not through make, and the LEF and SDC parts were not run again.
 
 * The last ``make signoff`` in a fresh checkout is that of 5edec61 (R37,
   R38): SIGNOFF PASS at both levels, and every project check passed.
+* The partition's hold at FF is +0.9 ps at sign-off (``cfg_window[5]`` to
+  ``link_window[5]``, R34 and R37). It passes, with little margin. The
+  flat timing of the call reads +3.8 ps at FF across both levels (R38).
 * The tree stage still leaves the wire from ``reg_clk`` to its gated
   branch's root unbuffered; its slew depends on the layer that global
   routing gives it (M6 in R32, M4 in R35 and R38). The top's second ECO
