@@ -144,7 +144,7 @@ committed files.
 
 Release 1.1 rests on the build of commit 5edec61 (R37, R38), made by one
 call of `make signoff` in a fresh checkout with `build/` empty. The tag
-`v1.1` stands on the commit that records that build; it differs from
+`v1.1` stands on the last commit that records that build; it differs from
 5edec61 only in `runs/`, `doc/` and this file.
 
 State at this release:
