@@ -19,7 +19,8 @@ SPEF_lewes_rpl ?= $(BUILD)/lewes_rpl/final.spef
 HANDOFF_LINK   ?= $(BUILD)/rpl_link/handoff
 
 .PHONY: checks check-scan-rpl_link check-scan-lewes_rpl check-xprop-rpl_link check-xprop-lewes_rpl \
-        check-slvt check-ir check-flat-timing check-rc-fit rc-fit check-stage-margins check-views check-tests
+        check-slvt check-ir check-flat-timing check-rc-fit rc-fit check-stage-margins check-views check-tests \
+        stage-losses power-breakdown power-window
 
 checks: check-scan-rpl_link check-scan-lewes_rpl check-xprop-rpl_link check-xprop-lewes_rpl \
         check-slvt check-ir check-flat-timing check-stage-margins check-views check-rc-fit check-trunk
@@ -108,6 +109,38 @@ check-stage-margins:
 	$(PYTHON) checks/stage_margins.py --reports rpl_link=$(BUILD)/rpl_link/reports \
 	  --reports lewes_rpl=$(BUILD)/lewes_rpl/reports $(MARGINS)
 
+# Setup that each endpoint loses between stages, register and port paths
+# apart, from the endpoint tables of the stages (flow/endpoints.tcl)
+stage-losses:
+	$(PYTHON) checks/stage_losses.py --reports $(BUILD)/rpl_link/reports
+	$(PYTHON) checks/stage_losses.py --reports $(BUILD)/lewes_rpl/reports
+
+# --------------------------------------------------------------------------
+# Power reports
+# --------------------------------------------------------------------------
+
+# Power by cell class, stage, repair, unit and flavour, from each level's
+# sign-off power table and a dump of each stage's checkpoint, and power
+# over the bench's measured window from the sign-off command's power check
+POWER_STAGES = 3_scan 4_gplace 5_dplace 6_cts 7_groute 8_route final
+POWER_DUMPS  = $(foreach level,$(LEVELS),$(foreach stage,$(POWER_STAGES),$(CHECKS)/power/$(level).$(stage).tsv))
+
+$(CHECKS)/power/%.tsv: checks/cell_dump.tcl
+	@mkdir -p $(@D)
+	ODB=$(BUILD)/$(firstword $(subst ., ,$*))/$(lastword $(subst ., ,$*)).odb OUT=$@ \
+	  openroad -no_init -exit checks/cell_dump.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+power-breakdown: $(POWER_DUMPS)
+	for level in $(LEVELS); do \
+	  $(PYTHON) checks/power_breakdown.py --level $$level --instances $(BUILD)/signoff/$$level/power/instances.tsv \
+	    --dumps $(CHECKS)/power --out $(CHECKS)/power/$$level.rst --csv $(CHECKS)/power/$$level.csv || exit 1; \
+	done
+
+power-window:
+	for level in $(LEVELS); do \
+	  signoff run checks/power/$${level}_window.toml --only power --out $(CHECKS)/power_window/$$level || exit 1; \
+	done
+
 # --------------------------------------------------------------------------
 # Hand-off views read back
 # --------------------------------------------------------------------------
@@ -195,4 +228,14 @@ check-tests:
 	  --corners ss --liberty $(BROKEN)/rpl_link_ss.lib --out $(BROKEN)/views > $(BROKEN)/views_liberty.log
 	grep -q "^FAIL: rpl_link ss: core_clk max_clock_tree_path: Liberty 1[0-9]*\.[0-9] ps, own timing [0-9.]* ps" \
 	  $(BROKEN)/views_liberty.log
+	! $(PYTHON) checks/power_breakdown.py --level rpl_link --instances $(BROKEN)/missing.tsv \
+	  --dumps $(CHECKS)/power > $(BROKEN)/power_missing.log 2>&1
+	grep -q "^power_breakdown: .*missing.tsv is missing" $(BROKEN)/power_missing.log
+	head -n 100 $(BUILD)/signoff/rpl_link/power/instances.tsv > $(BROKEN)/instances_short.tsv
+	echo "not_an_instance	INVx1_ASAP7_75t_L	0	0	0	0" >> $(BROKEN)/instances_short.tsv
+	! $(PYTHON) checks/power_breakdown.py --level rpl_link --instances $(BROKEN)/instances_short.tsv \
+	  --dumps $(CHECKS)/power > $(BROKEN)/power_unknown.log 2>&1
+	grep -q "^power_breakdown: 1 instances of the power table are in no dump" $(BROKEN)/power_unknown.log
+	! $(PYTHON) checks/stage_losses.py --reports $(BROKEN)/no_reports > $(BROKEN)/losses_missing.log 2>&1
+	grep -q "^stage_losses: .*5_dplace.endpoints.tsv is missing" $(BROKEN)/losses_missing.log
 	@echo "check-tests: every broken input failed its check"

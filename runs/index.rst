@@ -100,6 +100,9 @@ against R29's figures.
 R37 and R38 come from one call of ``make signoff`` in a fresh checkout of
 5edec61; their areas are those of the routed stage. Every stage up to the
 top's first ECO repeated R34's and R35's figures.
+R39 is no run of the flow: it reads R37's and R38's build for the power
+of each cell class, stage and unit, and runs the sign-off command's power
+check alone over the bench's measured window.
 
 2. Records
 ==========
@@ -141,4 +144,5 @@ top's first ECO repeated R34's and R35's figures.
 * R36 Top Trial: the Second ECO with Clock-Port Repeaters and a Trunk Check After Routing (``r36_top_eco_fix.rst``)
 * R37 Partition of the Make Signoff of 5edec61 (``r37_partition_signoff.rst``)
 * R38 Top of the Make Signoff of 5edec61 (``r38_top_signoff.rst``)
+* R39 Power of Release 1.1 by Cell Class, Stage and Unit (``r39_power_breakdown.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

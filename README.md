@@ -111,10 +111,10 @@ Icarus Verilog, KLayout with its Python module, ImageMagick only for the run
 records' pictures, Python 3 with pytest, the Debian package `rumur` for
 `make model`, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the
-project's sign-off. Where the sign-off command cannot describe what scan
-insertion changed at the top (`[[inserted]]` takes only ports), the item stays in
-`signoff/pending` with a reason that starts with `tool:`, and the scan shift
-simulation (`make check-scan-lewes_rpl`) stands in.
+project's sign-off. Scan insertion is described to it by `[[inserted]]` at both
+levels, and its equiv and rtl checks pass at the top as at the partition (R38).
+The scan shift simulation (`make check-scan-lewes_rpl`) checks the chains that
+the sign-off command does not shift.
 
 ## Use
 
