@@ -162,7 +162,7 @@ MARGIN_CASES = tests/cases/stage_margins
 CASE_MARGINS = --margin PLACE_SETUP_MARGIN=55 --margin CTS_SETUP_MARGIN=40 --margin GROUTE_SETUP_MARGIN=30 \
                --margin ECO_SETUP_MARGIN=0
 
-check-tests:
+check-tests: $(POWER_DUMPS)
 	@mkdir -p $(BROKEN)
 	ODB=$(DB_rpl_link) OUT_ODB=$(BROKEN)/chain.odb CHAINS=$(BUILD)/rpl_link/scan_chains.csv CHAIN=2 POSITION=200 \
 	  openroad -no_init -exit checks/break_chain.tcl > $(BROKEN)/break_chain.log 2>&1

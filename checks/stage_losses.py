@@ -57,6 +57,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, type=Path, action="append",
                         help="a build's reports folder of one level; may repeat")
+    parser.add_argument("--margin", action="append", choices=[name for name, _, _ in MARGINS],
+                        help="only this margin; may repeat (default: every margin)")
     parser.add_argument("--window", type=float, default=150.0,
                         help="endpoints counted: slack at the repairing stage's end below this (ps)")
     args = parser.parse_args()
@@ -64,6 +66,8 @@ def main():
     print(f"{'margin':14s} {'build':40s} {'kind':9s} {'count':>6s} {'median':>7s} "
           f"{'p99':>7s} {'worst':>7s}  worst endpoint")
     for margin, before, after in MARGINS:
+        if args.margin and margin not in args.margin:
+            continue
         for reports in args.reports:
             first = read_table(reports / f"{before}.endpoints.tsv")
             second = read_table(reports / f"{after}.endpoints.tsv")

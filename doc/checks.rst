@@ -610,21 +610,51 @@ copies, not through make, and the LEF and SDC parts were not run again.
 
 * The last ``make signoff`` in a fresh checkout is that of 5edec61 (R37,
   R38): SIGNOFF PASS at both levels, and every project check passed.
+  Release 1.2's flow changes (clock buffers sized to their loads, small
+  repeaters on the SRAM write data, the power recovery at global routing,
+  the tree stage's clock-port buffer and the ECOs' clearance rule) have run
+  as trials only (R40, R41, R42); no call of ``make signoff`` has been made
+  with them.
+* Power: the trial R40 saved 1.024 mW of the partition's own 10.778 mW
+  (9.5%, 9.9% over the measured window) against the 10% asked. R42 adds
+  the power recovery at global routing.
+* The stage-margin check would fail R40 at the tree stage (-5.6 ps) and
+  before its ECO (-3.8 ps), on ``walk_rsp_valid`` to the resend engine's
+  ``passed_q`` flops: sized before the later leaves, the tree clocked those
+  flops 21 ps earlier. The sizing now follows the later leaves and holds
+  every arrival within the built tree's range, which gave +1.0 ps and
+  63.6 ps of skew at the tree stage (R40, section 5); that change has run
+  to the tree stage only.
+* R40's clock insertion rose by 13.8 ps during the global-route repair
+  (3.9 ps in R37) and stands 12 ps above R37's at sign-off. Its cause in
+  the repair's legalization was not traced further.
+* The power recovery at global routing (R42) took one register endpoint's
+  loss to extraction to 56.3 ps (``wd_in[212]`` of a buffer SRAM) against
+  the 30 ps margin, and routing read -5.5 ps before the ECO.
+* The stage margins are not yet derived again from endpoint losses. The
+  stages now write each endpoint's slack (``flow/endpoints.tcl``) and
+  ``make stage-losses`` compares them, but only R40's global-route and R41's
+  tree and global-route margins have the tables.
+* The top's global-route repair still times every net late by 1.55. The
+  allowance on long M4 and M6 nets is in ``flow/global_route.tcl``
+  (``GROUTE_LONG_NET_DERATE_LEWES_RPL``), off by default until its margin
+  is derived.
 * The partition's hold at FF is +0.9 ps at sign-off (``cfg_window[5]`` to
   ``link_window[5]``, R34 and R37). It passes, with little margin. The
   flat timing of the call reads +3.8 ps at FF across both levels (R38).
-* The tree stage still leaves the wire from ``reg_clk`` to its gated
-  branch's root unbuffered; its slew depends on the layer that global
-  routing gives it (M6 in R32, M4 in R35 and R38). The top's second ECO
-  gives that load a repeater halfway from the port when its slew misses
-  (R36, R38).
+* The tree stage now buffers ``reg_clk``'s wire to its tree's root
+  halfway (``FLW-0148``); in trial R41 the second ECO found no clock-port
+  load over the slew limit and added no clock cell. Until a sign-off call
+  confirms it, the second ECO keeps its repair as a guard.
 * The second ECO's router works over the whole design and began from 128
   markers in R38 with two nets changed; in R35 and in R38's first attempt
   its repair passes moved ``_3452_`` beside the trunk. The check after
   routing stopped that attempt (FLW-0172), and the second attempt, with
   the net under the clearance rule, was clean (R38, section 2). Which pass
   moves the net was not established; each extra attempt costs about 29
-  minutes.
+  minutes. Every net that an ECO routes anew now gets the clearance rule
+  from the start; the rule on all nets near the trunk cost too much
+  rerouting (R41, section 3). The top still needs two ECO stages.
 * The partition's global routing: M6 held back by a tenth cured the tree's
   detour round the metadata SRAM (R27, R28). The tree buffer still stands
   west of that SRAM with most of its sinks east; moving such buffers to
@@ -639,8 +669,10 @@ copies, not through make, and the LEF and SDC parts were not run again.
   not come from the ECO's placement, and the flow's retry (one file since
   1d5e463, ``flow/eco_route.tcl``) routes the pin's net again. R32's two
   ECOs routed without it; R34's and R37's partition ECOs met it on
-  ``u_timer.live[11]/SE``, and their second attempts were clean. Preventing it in placement, as asked, does not
-  apply to that cause; it is not prevented.
+  ``u_timer.live[11]/SE``, and their second attempts were clean. R40's
+  stopped on ``adp_tx_flit[17]/SE``, again a scan-enable pin of an SDFHx1
+  flop on a net that the ECO had not listed. Preventing it in placement
+  does not apply to that cause; it is not prevented.
 * ``signoff/lewes_rpl.toml`` names no power sources, so sign-off feeds the top
   at every M9 strap, as the own estimate does. Bump positions are not modelled.
 * Verilator has two states, so the scan simulation cannot show an X. A floating

@@ -429,6 +429,22 @@ the constraints are read again before the other repairs. From R32's tree
 (trial R33) the long-wire paths left global routing 45 to 53 ps higher, the
 largest endpoint loss was 82.8 ps and WNS read +49.9 ps on the routes.
 
+Release 1.2's stages write each endpoint's setup slack
+(``flow/endpoints.tcl``), and ``make stage-losses`` gives each margin's loss
+by endpoint, register and port paths apart. The first tables come from
+trials, not from a sign-off build. From the end of global routing to
+extraction the partition's register endpoints lost at most 18.3 ps in R40
+(99th percentile 10.8 ps) and 56.3 ps with the power recovery in R42 (99th
+percentile 25.2 ps), against the 30 ps margin. At the top (R41) the tree
+took at most 58.1 ps from a register endpoint against its 55 ps margin,
+and the read path to ``core_rdata[8]`` lost 66.4 ps from global routing to
+extraction, within the 105 ps margin. The margins above stay until a
+build of the release flow gives every stage's table. The top's global-route
+repair can carry the long nets' loss by an allowance on the nets with at
+least 80 um of guides on M4 or M6 (``GROUTE_LONG_NET_DERATE_LEWES_RPL``);
+it is off, and the 1.55 derate on every net applies, until its margin is
+derived from those tables.
+
 The closure run of commit 3729073 (R16) repeated R13's partition up to the
 tree, and its global route did not repeat R13's. Two endpoints that stood at
 +44.7 and +49.0 ps after the tree's repair, above its 40 ps margin, read -5.9

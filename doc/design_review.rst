@@ -15,7 +15,9 @@ stood, its severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review, rows C1 to C5 from a second
 reading of the corrected plan, and rows M1 onwards from the model checks
 described in the Lewes-RPL Model Checking document. Rows beginning with K come
-from the review of the top level's port strips and reset bound.
+from the review of the top level's port strips and reset bound. Rows F1 to
+F6 come from a review of release 1.1's run records for the power work of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +220,68 @@ from the review of the top level's port strips and reset bound.
      - floorplan check in CI (rows of the north strip over every partition);
        placed top (every fabric port buffer in the north strip at
        ``5_dplace``)
+   * - F1
+     - The top's global-route repair times every net late by 1.55 and aims
+       at a 105 ps margin that it never reaches (+19.2 ps in R38, because the
+       port-bound paths cannot move), while detailed routing then takes
+       0.1 ps. The repair works on every path within 105 ps of the period.
+     - low
+     - The late allowance goes on the nets with a long run on M4 or M6
+       (``long_route_nets`` in ``flow/global_route.tcl``), which carry the
+       read mux's loss, and the margin is derived from the endpoints'
+       losses (Lewes-RPL Constraints, section 5).
+     - ``make stage-losses`` and ``make check-stage-margins`` of each build
+   * - F2
+     - The partition's repairs stop 65.2, 47.2 and 13.7 ps short of their
+       margins because port paths bind, and the next stages take 3.2 of
+       70, -20.2 of 55 and 1.0 of 30 ps of WNS. The margins were derived on
+       earlier flows from stage WNS.
+     - low
+     - Every stage writes each endpoint's slack (``flow/endpoints.tcl``), and
+       ``checks/stage_losses.py`` gives each margin's loss by endpoint, with
+       register and port paths apart.
+     - ``make stage-losses`` of each build (R40, R41)
+   * - F3
+     - The tree stage leaves ``reg_clk``'s wire from the west-edge port to
+       the root of its tree, 346 um east, unbuffered, and the top's second
+       ECO adds a BUFx16f on the routed clock net (R36, R38).
+     - medium
+     - The tree stage gives every clock-port load farther than 150 um from
+       its port a buffer halfway, on the port net's rule
+       (``flow/cts_lewes_rpl.tcl``). The second ECO keeps its repair as a
+       guard.
+     - top trial R41 (FLW-0148 at the tree stage, no clock cell added after
+       routing)
+   * - F4
+     - The top's second ECO routes the whole design again for two or three
+       nets, and its repair passes put ``_3452_`` beside the trunk in R35 and
+       in R38's first attempt, which costs a second attempt of about 29
+       minutes.
+     - medium
+     - Before any ECO routes, every net that it routes anew gets the
+       clearance rule (``clear_trunk_neighbours`` in ``flow/eco_route.tcl``).
+       The rule on every net within 2 um of the trunk as well turned 168
+       nets' existing wires into markers (R41) and is off by default. The
+       check after routing stays as a guard, and the top keeps two ECO
+       stages.
+     - top trial R41 (both ECOs on their first attempt); open in the
+       Lewes-RPL Project Checks, section 12
+   * - F5
+     - DRT-1231 stops the partition's ECO on a pin that the ECO did not touch
+       (``u_timer.live[11]/SE`` in R34 and R37, ``adp_tx_flit[17]/SE`` in
+       R40), and the stopping pin changes between builds.
+     - low
+     - Diagnosed as far as R40: the recent stopping pins are scan-enable
+       pins of SDFHx1 flops on nets that the ECO did not list, which the
+       router's repair passes take up. The retry lists the net and routes
+       it clean; it is not prevented.
+     - partition trial R40; open in the Lewes-RPL Project Checks,
+       section 12
+   * - F6
+     - The README said that scan insertion at the top keeps a ``tool:`` row
+       in ``signoff/pending``, while the list is empty and equiv and rtl
+       pass at the top (R38).
+     - low
+     - The README's tools paragraph states what the sign-off command checks
+       at both levels.
+     - README

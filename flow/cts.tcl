@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/late_leaves.tcl
 source flow/clock_leaves.tcl
 source flow/gate_clones.tcl
+source flow/endpoints.tcl
 
 load_corner_checkpoint 5_dplace 0
 
@@ -162,7 +163,19 @@ estimate_parasitics -placement
 # data path can win back. They are added before the tree is judged.
 set late_slack [env_or LATE_LEAF_SLACK 10]
 add_late_leaves cts_tree $late_slack {estimate_parasitics -placement}
+
+# Clock buffers sized to their loads, once the later leaves stand. Sized
+# first, the tree clocked the resend engine's response flops 21 ps earlier,
+# without their later leaf, and the tree stage ended at -5.6 ps on
+# walk_rsp_valid (trial R40).
+tee -file $report_dir/6_cts.before_sizing.rpt {report_corner_summary 6_cts_built}
+set size_shift [env_or CTS_SIZE_SHIFT 6]
+set size_slew  [env_or CTS_SIZE_SLEW 40]
+lassign [size_clock_buffers $size_shift $size_slew] resized kept
+utl::info FLW 106 "$resized clock buffers sized down to their loads, $kept kept"
+estimate_parasitics -placement
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
+write_endpoint_slacks 6_cts_tree
 
 # The setup margin is left for global routing to consume. It was 40 ps
 # until the closure run of 3729073, where the routes took 50.6 ps from the
@@ -202,4 +215,5 @@ check_constrained
 
 estimate_parasitics -placement
 report_clocked_stage 6_cts
+write_endpoint_slacks 6_cts
 save_checkpoint 6_cts

@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/flat_clock.tcl
 source flow/clock_leaves.tcl
 source flow/gate_clones.tcl
+source flow/endpoints.tcl
 
 load_corner_checkpoint 5_dplace 0
 
@@ -283,6 +284,49 @@ foreach pin $sram_pins {
 detailed_placement
 
 # --------------------------------------------------------------------------
+# Clock port repeaters
+# --------------------------------------------------------------------------
+
+# The builder stands reg_clk's root at the centre of its registers, 326 um
+# east of the port on the west edge, and leaves the wire from the port
+# unbuffered. Routed on M4 it reached 389 ps of slew at SS (R35). Each
+# load of a clock port that lies farther than port_reach from it gets a
+# buffer halfway, on the port net's own routing rule.
+set port_reach [env_or CTS_PORT_REACH 150.0]
+set repeaters 0
+foreach port {core_clk reg_clk} {
+  set bterm [[block] findBTerm $port]
+  set port_net [$bterm getNet]
+  lassign [iterm_point_bterm $bterm] port_x port_y
+  foreach iterm [clock_sinks $port_net] {
+    lassign [iterm_point $iterm] pin_x pin_y
+    if {[um [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]] <= $port_reach} {
+      continue
+    }
+    set name clock_port_buffer_$repeaters
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $::tech(cts_root_buffer)] $name]
+    set net [odb::dbNet_create [block] clknet_$name]
+    $net setSigType CLOCK
+    if {[$port_net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$port_net getNonDefaultRule]
+    }
+    $iterm disconnect
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    $inst setLocation [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]
+    $inst setPlacementStatus PLACED
+    utl::info FLW 148 [format "%s: %s/%s %.1f um from the port, repeated at %.1f %.1f um" $port \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [um [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]] [um [expr {($port_x + $pin_x) / 2}]] \
+      [um [expr {($port_y + $pin_y) / 2}]]]
+    incr repeaters
+  }
+}
+global_connect
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Tap delay
 # --------------------------------------------------------------------------
 
@@ -344,6 +388,18 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # --------------------------------------------------------------------------
+# Register tree buffers sized to their loads
+# --------------------------------------------------------------------------
+
+# As in the partition (flow/clock_leaves.tcl); the trunk, tree and tap keep
+# their cells
+foreach port {core_clk reg_clk} {
+  lassign [size_clock_buffers [env_or CTS_SIZE_SHIFT 6] [env_or CTS_SIZE_SLEW 40] $port] resized kept
+  utl::info FLW 149 "$port: $resized clock buffers sized down to their loads, $kept kept"
+}
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
 # Trunk routing rule
 # --------------------------------------------------------------------------
 
@@ -377,6 +433,7 @@ foreach inst [concat $fixed_buffers $chain] {
 
 estimate_parasitics -placement
 tee -file $report_dir/6_cts.before_repair.rpt {report_corner_summary 6_cts_tree}
+write_endpoint_slacks 6_cts_tree
 
 # The setup margin is the one that global routing consumes: 40 ps as
 # derived for both levels (doc/constraints.rst), raised to 45 ps at the top
@@ -421,4 +478,5 @@ check_constrained
 estimate_parasitics -placement
 report_clocked_stage 6_cts
 report_flat_clock 6_cts
+write_endpoint_slacks 6_cts
 save_checkpoint 6_cts

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/gate_clones.tcl
+source flow/endpoints.tcl
 
 load_checkpoint 4_gplace
 
@@ -85,8 +86,25 @@ if {[llength $gate_pins] > 0} {
 set setup_margin [env_or PLACE_SETUP_MARGIN 70]
 set slew_margin  [env_or SLEW_MARGIN 20]
 
+# The partition's repeaters drive the SRAM write data, which toggles with
+# the flits. Given every buffer, the repair chose BUFx12f and BUFx16f for
+# them (1,006 of 1,422 in R37, 1.66 mW at TT), so the largest buffers are
+# kept out of it. The setup repair after may still upsize a repeater.
+set repeater_dont_use {}
+if {$level eq "rpl_link"} {
+  set repeater_dont_use [env_or PLACE_REPEATER_DONT_USE \
+    {BUFx10_ASAP7_75t_* BUFx12_ASAP7_75t_* BUFx12f_ASAP7_75t_* BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}]
+}
+
 estimate_parasitics -placement
+if {[llength $repeater_dont_use] > 0} {
+  set_dont_use $repeater_dont_use
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {[llength $repeater_dont_use] > 0} {
+  unset_dont_use $repeater_dont_use
+  set_dont_use $::tech(dont_use)
+}
 
 # One pass leaves most endpoints short of the margin, since it gives up on
 # the input paths that the port budgets bind; a second pass takes the
@@ -108,4 +126,5 @@ check_supplies
 check_constrained
 
 report_stage 5_dplace
+write_endpoint_slacks 5_dplace
 save_checkpoint 5_dplace

@@ -146,100 +146,13 @@ check_placement -verbose
 set trunk_layers {M6 M7}
 set wide_spacing [to_dbu 0.072]
 
-# Boxes of a net's wires on the trunk's layers, from odb's own shapes, which
-# carry the rule's width. A via counts with its whole outline.
-proc trunk_layer_boxes {net layers} {
-  set boxes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $boxes
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set names [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-      } else {
-        set names [list [[$shape getTechLayer] getName]]
-      }
-      foreach name $names {
-        if {$name in $layers} {
-          lappend boxes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-  }
-  return $boxes
-}
-
-# Trunk boxes in bins of 10 um, so that each box of another net is compared
-# with the trunk wires near it only
-set bin [to_dbu 10]
-set trunk_bins [dict create]
-set trunk_boxes 0
-set trunk_nets 0
-foreach net [[block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {[$net isSpecial] || $rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-    continue
-  }
-  incr trunk_nets
-  foreach box [trunk_layer_boxes $net $trunk_layers] {
-    lassign $box name x0 y0 x1 y1
-    for {set bx [expr {($x0 - $wide_spacing) / $bin}]} {$bx <= ($x1 + $wide_spacing) / $bin} {incr bx} {
-      for {set by [expr {($y0 - $wide_spacing) / $bin}]} {$by <= ($y1 + $wide_spacing) / $bin} {incr by} {
-        dict lappend trunk_bins "$name,$bx,$by" $box
-      }
-    }
-    incr trunk_boxes
-  }
-}
-if {$trunk_nets == 0 || $trunk_boxes == 0} {
+set trunk_nets [index_trunk_boxes $trunk_layers $wide_spacing]
+if {$trunk_nets == 0} {
   utl::error FLW 156 "no trunk-rule wires found on $trunk_layers"
 }
 
-# A net is too close when the gap between one of its boxes and a trunk box
-# on the same layer is under the spacing, in both directions at once
-proc near_trunk {net} {
-  foreach box [trunk_layer_boxes $net $::trunk_layers] {
-    lassign $box name x0 y0 x1 y1
-    for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
-      for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
-        if {![dict exists $::trunk_bins "$name,$bx,$by"]} {
-          continue
-        }
-        foreach trunk_box [dict get $::trunk_bins "$name,$bx,$by"] {
-          lassign $trunk_box - tx0 ty0 tx1 ty1
-          set gap_x [expr {max($tx0 - $x1, $x0 - $tx1)}]
-          set gap_y [expr {max($ty0 - $y1, $y0 - $ty1)}]
-          if {$gap_x < $::wide_spacing && $gap_y < $::wide_spacing} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# The nets to route again get a rule of their own: the default width, and
-# on M6 and M7 a spacing of 0.128 um from the router's reading of any wire.
-# Since the router reads a trunk wire 0.032 um too narrow on each side,
-# that keeps them at least three tracks from a trunk wire's centre, 0.064
-# um clear of its real edge against the 0.072 um of the table; at two tracks
-# they would be 0.064 um apart.
-# A database that this stage wrote already holds the rule.
-if {[[block] findNonDefaultRule eco_trunk_clear] eq "NULL"} {
-  create_ndr -name eco_trunk_clear -spacing {M6 0.128 M7 0.128} -width {M6 0.032 M7 0.032}
-}
+# The nets to route again get the clearance rule (flow/eco_route.tcl)
+trunk_clear_rule
 
 set rerouted 0
 set near 0
@@ -253,7 +166,7 @@ foreach net [[block] getNets] {
   }
   set changed [expr {![dict exists $signatures [$net getName]]
                      || [dict get $signatures [$net getName]] ne [net_signature $net]}]
-  set close [expr {!$changed && [near_trunk $net]}]
+  set close [expr {!$changed && [near_trunk $net $wide_spacing]}]
   if {$changed || $close} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -265,7 +178,7 @@ foreach net [[block] getNets] {
     incr near $close
   }
 }
-utl::info FLW 157 "$trunk_nets trunk-rule nets kept with $trunk_boxes boxes on $trunk_layers; $near other nets closer than the wide spacing"
+utl::info FLW 157 "$trunk_nets trunk-rule nets kept on $trunk_layers; $near other nets closer than the wide spacing"
 
 # Nets that stopped an earlier attempt with DRT-1231
 set access_nets_file $build_dir/9_eco_fix.access_nets
@@ -290,7 +203,7 @@ proc check_trunk_clearance {access_nets_file} {
     if {[$net isSpecial] || ($rule ne "NULL" && [$rule getName] eq "clock_trunk")} {
       continue
     }
-    if {[near_trunk $net]} {
+    if {[near_trunk $net $::wide_spacing]} {
       lappend close [$net getName]
     }
   }

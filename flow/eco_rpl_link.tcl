@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_route.tcl
+source flow/endpoints.tcl
 
 load_corner_checkpoint 8_route 1 $build_dir/8_route.spef
 
@@ -16,6 +17,7 @@ set setup_margin [env_or ECO_SETUP_MARGIN 0]
 set hold_margin  [env_or ECO_HOLD_MARGIN 0]
 
 tee -file $report_dir/9_eco.before.rpt {report_corner_summary 9_eco_routed}
+write_endpoint_slacks 9_eco_routed
 set setup_slack [corner_slack ss max]
 set hold_slack  [expr {min([corner_slack ss min], [corner_slack ff min])}]
 

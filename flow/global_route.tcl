@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/late_leaves.tcl
 source flow/clock_detours.tcl
+source flow/endpoints.tcl
 
 load_corner_checkpoint 6_cts 1
 
@@ -78,6 +79,7 @@ report_clock_detours 7_groute_route $report_dir/7_groute.clock_detours.rpt
 
 estimate_parasitics -global_routing
 tee -file $report_dir/7_groute.before_repair.rpt {report_corner_summary 7_groute_route}
+write_endpoint_slacks 7_groute_route
 
 # --------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -109,15 +111,47 @@ set slew_margin  [env_or SLEW_MARGIN 20]
 # first setup repair therefore times wire delays late by 1.55 in place of
 # the constraints' 1.05, which weighs each path by its wire; the
 # constraints are read again before the other repairs.
+# Nets with at least length um of guides on one of the layers
+proc long_route_nets {layers length} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set run [dict create]
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {$layer ni $layers} {
+        continue
+      }
+      set box [$guide getBox]
+      dict incr run $layer [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+    }
+    foreach layer [dict keys $run] {
+      if {[um [dict get $run $layer]] >= $length} {
+        lappend nets [get_nets -quiet [$net getName]]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc repair_on_routes {round setup_margin hold_margin slew_margin} {
   global report_dir level sdc_file
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  if {$level eq "lewes_rpl"} {
+  set long_derate [env_or GROUTE_LONG_NET_DERATE_LEWES_RPL 0]
+  if {$level eq "lewes_rpl" && $long_derate > 0} {
+    set long_nets [long_route_nets {M4 M6} [env_or GROUTE_LONG_NET_LENGTH_LEWES_RPL 80]]
+    utl::info FLW 111 "[llength $long_nets] nets with long runs on M4 or M6 timed late by $long_derate"
+    set_timing_derate -late $long_derate -net_delay $long_nets
+  } elseif {$level eq "lewes_rpl"} {
     set_timing_derate -late [env_or GROUTE_NET_DERATE_LEWES_RPL 1.55] -net_delay
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   if {$level eq "lewes_rpl"} {
+    unset_timing_derate
     read_constraints $sdc_file
   }
   if {[add_late_leaves groute$round [env_or LATE_LEAF_SLACK 10] {estimate_parasitics -global_routing}] > 0} {
@@ -133,6 +167,28 @@ proc repair_on_routes {round setup_margin hold_margin slew_margin} {
 repair_on_routes 1 $setup_margin $hold_margin $slew_margin
 if {[corner_slack ss max] < 0 || [corner_slack ss min] < 0 || [corner_slack ff min] < 0} {
   repair_on_routes 2 $setup_margin $hold_margin $slew_margin
+}
+
+# --------------------------------------------------------------------------
+# Power recovery
+# --------------------------------------------------------------------------
+
+# Every cell with slack on its paths is sized down or moved to a slower
+# flavour, and slew, setup and hold are then repaired to their margins
+# again, since the recovery alone keeps only WNS (1,680 endpoints under
+# 10 ps, from 45, on R40's routes). About 0.4 mW at TT was estimated for
+# the partition (R42).
+if {$level eq "rpl_link" && [env_or GROUTE_RECOVER_POWER 1]} {
+  global_route -start_incremental
+  repair_timing -recover_power 100
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/7_groute.congestion_recovery.rpt
+  estimate_parasitics -global_routing
+  tee -file $report_dir/7_groute.recovered.rpt {report_corner_summary 7_groute_recovered}
 }
 
 # --------------------------------------------------------------------------
@@ -153,4 +209,5 @@ check_supplies
 check_constrained
 
 report_clocked_stage 7_groute
+write_endpoint_slacks 7_groute
 save_checkpoint 7_groute

@@ -15,7 +15,7 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 # save_image needs a Qt platform even without a display
 STAGE_ENV = QT_QPA_PLATFORM=offscreen NUM_THREADS=$(NUM_THREADS) TECH_TCL=$(TECH_DIR)/tech.tcl BUILD_ROOT=$(BUILD)
 
-FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl flow/layer_rc_lewes_rpl.tcl $(TECH_DIR)/tech.tcl
+FLOW_COMMON = flow/common.tcl flow/endpoints.tcl flow/layer_rc.tcl flow/layer_rc_lewes_rpl.tcl $(TECH_DIR)/tech.tcl
 
 # Partition views that the top reads, copied from the routed partition's
 # hand-off

@@ -56,6 +56,9 @@ R35 lewes_rpl 8004dc4 GDS, sign-off FAIL +16.6    0.0       +3.8      0        1
 R36 lewes_rpl 05c5b13 ECO 2 (trial)      +16.6    0.0       +3.8      0        0     .
 R37 rpl_link  5edec61 GDS, sign-off PASS +15.9    0.0       +0.9      0        0     10,835
 R38 lewes_rpl 5edec61 GDS, sign-off PASS +16.6    0.0       +3.8      0        0     74,909
+R40 rpl_link  542be64 GDS, sign-off tr.  +2.1     0.0       +1.5      0        0     10,622
+R41 lewes_rpl 542be64 routed (trial)     +35.8    0.0       -1.2      0        0     74,882
+R42 rpl_link  542be64 routed (trial)     -5.5     -26.6     -1.7      0        0     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -103,6 +106,13 @@ top's first ECO repeated R34's and R35's figures.
 R39 is no run of the flow: it reads R37's and R38's build for the power
 of each cell class, stage and unit, and runs the sign-off command's power
 check alone over the bench's measured window.
+R40 to R42 ran in uncommitted working trees of 542be64 with the flow
+changes that the commit after it holds, each described in its record. R40
+is the partition from R37's global placement; its sign-off run failed
+only ``record``, against release 1.1's figures. R41 is the top from R38's
+placement on R37's partition; its figures are the flow's reading of the
+routed database on extraction, before the ECOs. R42 routes R40's tree
+database again with the power recovery; its figures are the same reading.
 
 2. Records
 ==========
@@ -145,4 +155,7 @@ check alone over the bench's measured window.
 * R37 Partition of the Make Signoff of 5edec61 (``r37_partition_signoff.rst``)
 * R38 Top of the Make Signoff of 5edec61 (``r38_top_signoff.rst``)
 * R39 Power of Release 1.1 by Cell Class, Stage and Unit (``r39_power_breakdown.rst``)
+* R40 Partition Trial: Clock Buffers Sized to Their Loads, Small Repeaters (``r40_partition_power_trial.rst``)
+* R41 Top Trial: Sized Register Trees, reg_clk Port Buffer, ECO Rules (``r41_top_power_trial.rst``)
+* R42 Partition Trial: Power Recovery at Global Routing (``r42_partition_recovery_trial.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

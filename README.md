@@ -47,6 +47,20 @@ routed that net under the clearance rule and ended clean.
 levels (29 and 30 checks, `record` compared with the call's
 `runs/signoff.csv`; R38, section 5). Release 1.1 is tagged `v1.1`.
 
+Release 1.2 lowers power at the same targets. R39 breaks release 1.1's
+power down by cell class, stage and unit; the partition's own cells take
+10.78 mW at TT, 2.65 mW of it in a clock tree built wholly of BUFx16f and
+1.85 mW in BUFx12f repeaters on the SRAM write data. The flow now sizes
+every clock buffer to its loads with each clock pin's arrival held, keeps
+the largest buffers out of the repeaters, and recovers power at the
+partition's global routing. The tree stage buffers `reg_clk`'s long port
+wire, and every net that an ECO routes anew gets the trunk's clearance
+rule. These changes have run as trials only: R40 saved 1.02 mW of the
+partition's 10.78 mW (9.5%) and passed every sign-off check but `record`,
+R41 routed the top's ECOs on their first attempts, and R42 tries the power
+recovery. No call of `make signoff` has been made with them, and the
+figures below are release 1.1's.
+
 `signoff/pending` is empty. The RTL was frozen at 0e5b40d. Its one later
 change writes the context write-back's constant last-valid bit in
 `rtl/rule_walker.sv`, because equiv and rtl failed on the SRAM input that
@@ -135,6 +149,9 @@ abstract of the partition, and the floorplan check of both levels.
 | `make checks` | scan shift, four-state reset, SLVT, IR share, flat timing, stage margins, views, wire R and C, trunk R and C |
 | `make check-tests` | each own check run on a broken input, where it must fail |
 | `make rc-fit`, `make trunk-fit` | fit the wire and trunk R and C again from a routed build |
+| `make power-breakdown` | power by cell class, stage, repair, unit, flavour and clock domain, from the sign-off power tables |
+| `make power-window` | the sign-off command's power check alone, over the workload's measured window |
+| `make stage-losses` | each endpoint's setup loss between stages, register and port paths apart |
 | `make model` | both Murphi models (outside CI, about four minutes) |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
