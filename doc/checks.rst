@@ -616,8 +616,10 @@ copies, not through make, and the LEF and SDC parts were not run again.
   as trials only (R40, R41, R42); no call of ``make signoff`` has been made
   with them.
 * Power: the trial R40 saved 1.024 mW of the partition's own 10.778 mW
-  (9.5%, 9.9% over the measured window) against the 10% asked. R42 adds
-  the power recovery at global routing.
+  (9.5%, 9.9% over the measured window) against the 10% asked, and R42,
+  with the power recovery at global routing, 1.542 mW (14.3%). Neither
+  comes from a build of the committed flow, whose tree sizing sizes fewer
+  buffers (R40, section 5).
 * The stage-margin check would fail R40 at the tree stage (-5.6 ps) and
   before its ECO (-3.8 ps), on ``walk_rsp_valid`` to the resend engine's
   ``passed_q`` flops: sized before the later leaves, the tree clocked those

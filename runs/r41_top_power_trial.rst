@@ -102,3 +102,28 @@ stopped; the reach is 0 by default since, and only the nets routed anew
 get the rule. The second run of the first ECO routed on its first attempt,
 with no ``DRT-1231``, and the second ECO found no net closer to a trunk
 wire than the wide spacing before it routed.
+
+Both ECOs routed on their first attempt. The first ECO repaired from
++35.8 ps setup and -1.2 ps hold at FF, added 11 cells and routed 21 nets
+again under the rule; the second buffered two partition-pin nets, found
+no clock-port load over the slew limit and no net closer to a trunk wire
+than the wide spacing, routed four nets and left none beside the trunk:
+
+::
+
+    [INFO FLW-0171] 0 clock-port loads over the slew limit given a repeater
+    [INFO FLW-0157] 10 trunk-rule nets kept on M6 M7; 0 other nets closer than the wide spacing
+    [INFO FLW-0151] 4 nets to route again, 0 of them beside the trunk, 0 for pin access
+    [INFO FLW-0173] no net closer to a trunk wire than the wide spacing after routing
+
+The flow's final reading is setup +48.2 ps at SS, hold +1.0 ps at FF,
+insertion 484.3 ps and skew 47.0 ps for the top's registers.
+
+4. Sign-off and power
+=====================
+
+``signoff run signoff/lewes_rpl.toml -j 4`` ran on the trial's database
+with R37's partition run in place for ``levels``. Its power check gives
+the top's own cells 2.321 mW at TT against R38's 2.469 mW (-0.148 mW),
+from the register trees' sizing; the partitions count at R37's
+39.82 mW each, so the trial shows nothing of R40's partition saving.

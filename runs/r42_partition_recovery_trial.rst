@@ -56,3 +56,41 @@ global route   port     717   -2.7   14.8  36.2, ``u_ports.skid_word[180]``
 With the recovery, 2,207 register endpoints stand within 150 ps after
 global routing (1,450 in R40), and their 99th-percentile loss to
 extraction is 25.2 ps (10.8 ps in R40).
+
+The ECO repaired from -0.6 ps setup after its flavour swaps, added two
+cells, routed five nets again, and routed on its first attempt, with no
+``DRT-1231``. The flow's final reading is setup +1.5 ps at SS and hold
++2.1 ps at FF.
+
+3. Sign-off checks and power
+============================
+
+``signoff run signoff/rpl_link.toml --only power,slack,clocks`` on the
+trial's database (not a sign-off run) passed all three:
+
+=============================== ========= ========= =========
+Figure                          R37       R40       R42
+=============================== ========= ========= =========
+power (mW)                      39.823    38.802    38.284
+own cells (mW)                  10.778    9.754     9.236
+own cells, measured window      14.729    13.273    12.532
+clock power (mW)                2.776     2.201     2.193
+sequential power (mW)           2.077     2.077     1.980
+combinational power (mW)        5.925     5.476     5.063
+setup, SS (ps)                  +15.9     +2.1      +1.5
+hold (ps)                       +0.9      +1.5      +2.8
+clock latency (ps)              227.2     239.2     238.9
+clock skew (ps)                 63.1      56.5      56.5
+=============================== ========= ========= =========
+
+The partition's own power is 1.542 mW (14.3%) below release 1.1's over
+the whole run and 2.197 mW (14.9%) over the measured window (``make
+power-window``), above the 10% asked. R42's tree is R40's, built with the sizing before the
+later leaves; the committed order and range size fewer buffers (392
+against 470 on this placement), worth about 0.1 mW less by the tree
+stage's estimate (R40, section 5). A fresh checkout of 2465b01 ran
+``make dplace-lewes_rpl ABSTRACT_FROM=cts NUM_THREADS=3``, the chain that
+CI runs, without error; its tree stage sized 392 buffers down and wrote
+every endpoint table. The full sign-off, the measured window
+and the stage-margin check of a build with the committed flow are the
+next step, in a call of ``make signoff``.

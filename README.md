@@ -57,8 +57,9 @@ partition's global routing. The tree stage buffers `reg_clk`'s long port
 wire, and every net that an ECO routes anew gets the trunk's clearance
 rule. These changes have run as trials only: R40 saved 1.02 mW of the
 partition's 10.78 mW (9.5%) and passed every sign-off check but `record`,
-R41 routed the top's ECOs on their first attempts, and R42 tries the power
-recovery. No call of `make signoff` has been made with them, and the
+R42 with the power recovery saved 1.54 mW (14.3%) with setup +1.5 ps and
+hold +2.8 ps, and R41 routed the top's ECOs on their first attempts with
+0.15 mW off the top's own 2.47 mW. No call of `make signoff` has been made with them, and the
 figures below are release 1.1's.
 
 `signoff/pending` is empty. The RTL was frozen at 0e5b40d. Its one later
