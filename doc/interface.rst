@@ -261,8 +261,9 @@ first resent flit, sampled by the adapter at edge n + k, with k at most 12. This
 holds on every link and in either phase of the walker's two-cycle frame. The
 first resent flit is the nak'd entry, in both modes, when that entry is still in
 the window. When an ACK has freed the event's entry before the response, the
-first resent flit is the entry at the tail, sampled by the adapter three edges
-after the response, or four when a new flit is stamped in the response's cycle.
+first resent flit is the first entry from the tail that the mode resends (7.2),
+sampled by the adapter three edges after the response, or four when a new flit
+is stamped in the response's cycle.
 
 8. Rule walker
 ==============
