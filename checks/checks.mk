@@ -172,6 +172,11 @@ check-tests: $(POWER_DUMPS)
 	! $(PYTHON) checks/scan_shift.py --level rpl_link --odb $(BROKEN)/missing.odb \
 	  --chains $(BUILD)/rpl_link/scan_chains.csv --out $(BROKEN)/scan_missing > $(BROKEN)/scan_missing.log
 	grep -q "^FAIL: cannot run" $(BROKEN)/scan_missing.log
+	grep -v 'core_down' $(BUILD)/lewes_rpl/scan_chains.csv > $(BROKEN)/chains_without_pair.csv
+	! cmp -s $(BUILD)/lewes_rpl/scan_chains.csv $(BROKEN)/chains_without_pair.csv
+	! $(PYTHON) checks/scan_shift.py --level lewes_rpl --odb $(DB_lewes_rpl) --partition-odb $(DB_rpl_link) \
+	  --chains $(BROKEN)/chains_without_pair.csv --threads $(NUM_THREADS) --out $(BROKEN)/scan_pair > $(BROKEN)/scan_pair.log
+	grep -q "^FAIL: storage cells without scan: u_reg_port.core_down" $(BROKEN)/scan_pair.log
 	sed 's/adp_tx_replay <= 1.b0;/adp_tx_replay <= adp_tx_replay;/' rtl/rpl_ports.sv > $(BROKEN)/rpl_ports.sv
 	! cmp -s rtl/rpl_ports.sv $(BROKEN)/rpl_ports.sv
 	for level in rpl_link lewes_rpl; do \

@@ -13,8 +13,7 @@ from pathlib import Path
 from common import ROOT, CheckError, main, need_file, read_tech, run
 
 PARTITIONS = ["u_link0", "u_link1", "u_link2", "u_link3"]
-# Core reset state of the register port, set asynchronously
-ASYNC_FLOPS = {"rpl_link": 0, "lewes_rpl": 2}
+STORAGE = re.compile(r"(SDF|DFF|DHL|DLL)")
 MARGIN_BITS = 128
 PERIOD_NS = 10
 
@@ -70,10 +69,10 @@ def module_ports(netlist_text, module):
     return ports
 
 
-def instance_masters(netlist_text):
-    """Master name of every instance in a written netlist."""
-    found = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist_text, re.M)
-    return [master for master in found if master != "module"]
+def instances(netlist_text):
+    """(master, instance name) of every instance in a written netlist."""
+    found = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", netlist_text, re.M)
+    return [(master, name.lstrip("\\")) for master, name in found if master != "module"]
 
 
 # --------------------------------------------------------------------------
@@ -177,34 +176,34 @@ def check(args):
         files.append(partition)
     ports = module_ports(texts[args.level], args.level)
 
-    # Every flop on a chain
-    masters = {name: instance_masters(text) for name, text in texts.items()}
-    scan_flops = {name: sum(master.startswith("SDF") for master in found) for name, found in masters.items()}
+    # Every storage cell but the lockup latches on a chain: the scan flops by
+    # count, and a storage cell without a scan twin by its name in the chain file
+    found = {name: instances(text) for name, text in texts.items()}
+    masters = {name: [master for master, _ in items] for name, items in found.items()}
+    storage = {name: [(master, inst) for master, inst in items
+                      if STORAGE.match(master) and master not in tech["lockup_cell"]]
+               for name, items in found.items()}
+    listed = {row["instance"] for rows in chains.values() for row in rows if row["kind"] == "flop"}
     if args.level == "lewes_rpl":
         partition_uses = sum(master == "rpl_link" for master in masters["lewes_rpl"])
         if partition_uses != len(PARTITIONS):
             failures.append(f"the top netlist instantiates rpl_link {partition_uses} times, not {len(PARTITIONS)}")
-        netlist_flops = scan_flops["lewes_rpl"] + partition_uses * scan_flops["rpl_link"]
+        netlist_flops = len(storage["lewes_rpl"]) + partition_uses * len(storage["rpl_link"])
     else:
-        netlist_flops = scan_flops["rpl_link"]
+        netlist_flops = len(storage["rpl_link"])
     chained_flops = sum(int(row["length"]) for rows in chains.values() for row in rows)
-    lines.append(f"scan flops in the netlist {netlist_flops}, on the chains {chained_flops}")
+    lines.append(f"storage cells in the netlist {netlist_flops} (lockup latches aside), on the chains {chained_flops}")
     if netlist_flops != chained_flops:
-        failures.append(f"{netlist_flops} scan flops in the netlist but {chained_flops} on the chains")
-    # The register port's two core reset state flops are set asynchronously
-    # and are the only storage left off the chains
-    asynchronous = sum(master.startswith("DFFASRHQN") for found in masters.values() for master in found)
-    lines.append(f"asynchronous flops off the chains {asynchronous}")
-    if asynchronous != ASYNC_FLOPS[args.level]:
-        failures.append(f"{asynchronous} asynchronous flops, not {ASYNC_FLOPS[args.level]}")
-    plain = sorted({master for found in masters.values() for master in found
-                    if re.match(r"(DFF|DHL|DLL)", master) and master not in tech["lockup_cell"]
-                    and not master.startswith("DFFASRHQN")})
-    if plain:
-        failures.append(f"storage cells without scan: {', '.join(plain)}")
+        failures.append(f"{netlist_flops} storage cells in the netlist but {chained_flops} on the chains")
+    without_twin = [(level, inst) for level, items in storage.items() for master, inst in items
+                    if not master.startswith("SDF")]
+    unscanned = sorted(inst for level, inst in without_twin if level != args.level or inst not in listed)
+    lines.append(f"storage cells without a scan twin {len(without_twin)}, on no chain {len(unscanned)}")
+    if unscanned:
+        failures.append(f"storage cells without scan: {', '.join(unscanned[:5])}")
 
     # Models
-    used = {master for found in masters.values() for master in found}
+    used = {master for items in masters.values() for master in items}
     modelled = cell_models(tech, used, out, args.timeout)
     sram_models = {path.stem: path for path in (ROOT / "tb/models").glob("*.sv")}
     own = set(texts)

@@ -96,9 +96,10 @@ set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[11]}]
 # Resets
 # --------------------------------------------------------------------------
 
-# Both resets are asynchronous and reach only the first stages of reset_sync,
-# and core_rst_n also the asynchronous set of the register port's core_down
-# pair. Their input delays only clock the ports. core_rst_n counts from the clock's
+# Both resets are asynchronous and reach only the first stages of reset_sync.
+# The asynchronous set of the register port's core_down pair, which
+# core_rst_n drives in func, is held off by scan_mode here. The input delays
+# only clock the ports. core_rst_n counts from the clock's
 # edge rather than the mean register, so that its bounds hold the data path
 # from the port alone.
 set_input_delay -clock core_clk 0    [get_ports core_rst_n]

@@ -67,9 +67,11 @@ n at edge n + L, inverted when the chain holds an odd number of inversions
 (``SDFH`` drives only ``QN``), from edge L to the end of the run. Lockup latches
 add no cycle. L and the inversions are summed from ``scan_chains.csv``. When a
 chain fails, the script names the delay and polarity at which the pattern did
-arrive. The number of scan flops in the netlist must also equal the number on
-the chains, and no storage cell other than the lockup latches may be left
-without scan.
+arrive. The number of storage cells in the netlist, lockup latches aside, must
+also equal the number on the chains, and no storage cell other than the lockup
+latches may be left without scan: a flop without a scan twin counts as scanned
+only when ``scan_chains.csv`` lists it on a chain, where the shift then has to
+pass through it.
 
 3. Control outputs after reset
 ==============================

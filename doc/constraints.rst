@@ -195,9 +195,9 @@ case analysis 0 on ``u_link*/scan_out`` in  Each partition holds its ``scan_out`
                                             netlist the gate itself holds the pins.
 ``set_max_delay`` from ``core_rst_n`` and   The resets are asynchronous and reach only the first stage
 ``reg_rst_n`` (section 4.1),                of a ``reset_sync`` in their own domain, and ``core_rst_n``
-``set_false_path -hold`` from them          also the asynchronous set of the register port's
-                                            ``core_down`` pair. Their ports also carry an input delay,
-                                            which only clocks them.
+``set_false_path -hold`` from them          also, in ``func``, the asynchronous set of the register
+                                            port's ``core_down`` pair. Their ports also carry an input
+                                            delay, which only clocks them.
 ``set_max_delay`` of one core period        The clocks have no phase relation. Every path between them
 between ``reg_clk`` and ``core_clk``, both  ends on a ``sync_bit`` first stage or carries register data
 ways, ``set_false_path -hold`` both ways    that is held stable until its synchronized request or
@@ -224,8 +224,12 @@ Level       From                         To                                  ``f
 Top         port ``core_rst_n``          ``u_link*/core_rst_n``              609        6,700
 Partition   pin ``core_rst_n``           first stage of ``u_reset_sync``     300        3,300
 Top         port ``core_rst_n``          first stage of ``u_core_reset``     909        10,000
-Top         port ``core_rst_n``          set of ``u_reg_port.core_down*``    909        10,000
+Top         port ``core_rst_n``          set of ``u_reg_port.core_down*``    909        none [1]_
 =========== ============================ =================================== ========== ===========
+
+.. [1] In ``shift``, ``scan_mode`` holds the pair's set off (an OR of
+   ``core_rst_n`` and ``scan_mode`` drives it), so no path from the port
+   reaches the set.
 
 At both levels the input delay of ``core_rst_n`` counts from the edge of
 ``core_clk`` and not from the mean register arrival, so that a bound with

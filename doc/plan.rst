@@ -225,7 +225,9 @@ synchronously by every other register of the domain, which also suits the kit's
 scan flops, which have no asynchronous reset. The one exception is the register
 port's core reset state, a pair of ``reg_clk`` flops that the raw ``core_rst_n``
 sets asynchronously, so that no acknowledge is given once a core reset has
-begun. They stay out of the scan chains. Each partition synchronizes
+begun. The kit has no scan flop with an asynchronous input, so the RTL
+writes their scan path: ``scan_mode`` holds the set off, and the pair heads
+chain 11 (section 5.2). Each partition synchronizes
 ``core_rst_n`` for itself. Every handshake output and every SRAM chip enable is
 gated by the synchronized reset, so from the second edge after the reset input
 falls the ports are closed and the tables are quiet.
@@ -317,8 +319,13 @@ tree (``scan_stage_k``, ``SDFHx1``) therefore takes the bit at the east
 end of the top's own registers, so that the port path starts at a rising edge; it adds one shift
 cycle and one inversion to chains 0 to 7. The top gates the stage's output
 with ``scan_mode``, so that ``scan_out`` is 0 in the functional mode. The
-top's own flops form chains 8 to 11, with no chain changing clock. The chains
-of the frozen netlist are listed below. The lockup latches add no shift cycle.
+top's own flops form chains 8 to 11, with no chain changing clock. The
+register port's ``core_down`` pair (``DFFASRHQNx1``, set asynchronously by
+``core_rst_n``; section 5) has no scan twin, so the RTL writes its scan path:
+``scan_in[11]`` reaches the first flop's D through an AND with ``scan_en``, the
+second flop takes the first, and ``scan_mode`` holds their set off. The flow
+checks that structure (``flow/scan_stitch.tcl``) and continues chain 11 from
+the second flop's ``QN``. The chains of the frozen netlist are listed below. The lockup latches add no shift cycle.
 
 ========== ============ ============================================
 Chains     Clock        Flops

@@ -41,9 +41,6 @@ TARGETS = {
         "column_um":         (25.0, 33.0),
         "chains":            12,
         "partition_chains":  8,
-        # the register port's core_down pair: set asynchronously by the raw
-        # core reset, kept off the chains (flow/scan_replace.tcl)
-        "off_scan":          (r"^u_reg_port\.core_down", r"^DFFASRHQN", 2),
         "signal_max":        "M7",
         "supply_pin_layer":  "M9",
     },
@@ -253,9 +250,44 @@ def loads_through_buffers(net):
 
 
 def scan_output(inst):
-    if inst.getMaster().getName().startswith("SDF"):
-        return inst.findITerm("QN").getNet()
-    return inst.findITerm("Q").getNet()
+    output = inst.findITerm("QN") or inst.findITerm("Q")
+    return output.getNet()
+
+
+def is_storage(inst):
+    return re.match(r"^(SDF|DFF|DHL|DLL)", inst.getMaster().getName()) is not None
+
+
+def rtl_scan_load(iterm):
+    """The D pin that a chain reaches through a scan path that the RTL writes
+    for a flop without a scan twin: an AND with scan_en before D, or an
+    inverter from the segment's previous flop. None for any other pin."""
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
+    if master.startswith("AND2"):
+        others = [pin for pin in inst.getITerms()
+                  if pin.isInputSignal() and pin.getMTerm().getName() != iterm.getMTerm().getName()]
+        if len(others) != 1 or source_port(others[0].getNet()) != "scan_en":
+            return None
+    elif not master.startswith("INV"):
+        return None
+    pins = []
+    pending = [inst.findITerm("Y").getNet()]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        for load in net.getITerms():
+            if not load.isInputSignal():
+                continue
+            if load.getInst().getMaster().getName().startswith(("BUF", "HB", "INV")):
+                pending.append(load.getInst().findITerm("Y").getNet())
+            else:
+                pins.append(load)
+    if len(pins) == 1 and pins[0].getMTerm().getName() == "D" and is_storage(pins[0].getInst()) \
+            and not pins[0].getInst().getMaster().getName().startswith("SDF"):
+        return pins[0]
+    return None
 
 
 def is_scan_load(iterm):
@@ -277,8 +309,12 @@ def is_scan_load(iterm):
 
 
 def next_in_chain(net, failures, where):
-    scan_loads = [(kind, item) for kind, item in loads_through_buffers(net)
-                  if kind == "port" or is_scan_load(item)]
+    scan_loads = []
+    for kind, item in loads_through_buffers(net):
+        if kind == "port" or is_scan_load(item):
+            scan_loads.append((kind, item))
+        elif rtl_scan_load(item) is not None:
+            scan_loads.append((kind, rtl_scan_load(item)))
     failures.check(len(scan_loads) == 1,
                    f"{where}: the chain branches or stops ({len(scan_loads)} scan loads)")
     return scan_loads[0] if scan_loads else (None, None)
@@ -496,15 +532,15 @@ def check_strips(block, dbu, target, failures, legal):
 def check_scan(level, block, chains, target, failures):
     scan_enable = "scan_en"
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    name_pattern, master_pattern, off_count = target.get("off_scan", (None, None, 0))
-    off_scan = [inst.getName() for inst in block.getInsts()
-                if name_pattern and re.match(name_pattern, inst.getName())
-                and re.match(master_pattern, inst.getMaster().getName())]
-    failures.check(len(off_scan) == off_count,
-                   f"scan: {len(off_scan)} flops kept off the chains, not {off_count}: {off_scan[:3]}")
-    plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"^(DFF|DHL)", inst.getMaster().getName()) and inst.getName() not in off_scan]
-    failures.check(not plain, f"scan: {len(plain)} flops are not scan flops, such as {plain[:3]}")
+    # A storage cell without a scan twin is scanned only where the chain file
+    # lists it, and the trace below must then reach it on its chain
+    listed_names = {row["instance"] for rows in chains.values() for row in rows if row["kind"] in ("flop", "lockup")}
+    plain = [inst for inst in block.getInsts() if is_storage(inst) and not inst.getMaster().getName().startswith("SDF")]
+    unlisted = [inst.getName() for inst in plain if inst.getName().replace("\\", "") not in listed_names]
+    failures.check(not unlisted, f"scan: {len(unlisted)} storage cells are not scan flops and on no chain, "
+                                 f"such as {unlisted[:3]}")
+    listed_flops = {row["instance"] for rows in chains.values() for row in rows if row["kind"] == "flop"}
+    rtl_scanned = [inst for inst in plain if inst.getName().replace("\\", "") in listed_flops]
     for inst in flops:
         failures.check(source_port(inst.findITerm("SE").getNet()) == scan_enable,
                        f"scan: {inst.getName()} has SE off scan_en")
@@ -517,7 +553,9 @@ def check_scan(level, block, chains, target, failures):
     failures.check(sorted(chains) == list(range(target["chains"])),
                    f"scan: chains {sorted(chains)}, not 0 to {target['chains'] - 1}")
     listed = sum(1 for rows in chains.values() for row in rows if row["kind"] == "flop")
-    failures.check(listed == len(flops), f"scan: the chain file lists {listed} flops, the design has {len(flops)}")
+    failures.check(listed == len(flops) + len(rtl_scanned),
+                   f"scan: the chain file lists {listed} flops, the design has {len(flops)} scan flops and "
+                   f"{len(rtl_scanned)} flops on the RTL's scan paths")
 
     for k, rows in sorted(chains.items()):
         where = f"scan: chain {k}"
@@ -563,7 +601,7 @@ def check_scan(level, block, chains, target, failures):
         if level == "rpl_link":
             failures.check(kinds[-1:] == ["lockup"] and kinds.count("lockup") == 1,
                            f"{where}: does not end on one lockup latch")
-    print(f"scan: {len(chains)} chains, {len(flops)} scan flops, lengths " +
+    print(f"scan: {len(chains)} chains, {len(flops)} scan flops, {len(rtl_scanned)} flops on the RTL's scan paths, lengths " +
           " ".join(str(sum(int(row['length']) for row in rows)) for _, rows in sorted(chains.items())))
 
 

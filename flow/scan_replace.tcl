@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
+source flow/scan_stitch.tcl
 
 read_db $build_dir/2_pdn.odb
 
@@ -31,19 +32,13 @@ foreach flop $::tech(flop_cells) {
 }
 
 set swapped 0
-set unscanned 0
+set without_twin {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {![dict exists $scan_master $master_name]} {
-    # The register port's core reset state is set asynchronously, and no
-    # scan flop has an asynchronous input
-    if {[string match DFFASRHQN* $master_name] && [string match u_reg_port.core_down* [$inst getName]]} {
-      incr unscanned
-      continue
-    }
     if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
-      utl::error FLW 31 "[$inst getName] is a $master_name, which has no scan twin"
+      lappend without_twin $inst
     }
     continue
   }
@@ -67,7 +62,22 @@ foreach inst [[block] getInsts] {
   }
   incr swapped
 }
-utl::info FLW 32 "$swapped flops swapped for scan flops, $unscanned asynchronous flops left off the chains"
+
+# A storage cell without a scan twin must lie on a scan segment that the RTL
+# writes from a scan_in port (flow/scan_stitch.tcl); stitching then puts the
+# segment at the head of that port's chain.
+set on_segments {}
+foreach bterm [[block] getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} {
+    set on_segments [concat $on_segments [lindex [rtl_scan_segment $k] 0]]
+  }
+}
+foreach inst $without_twin {
+  if {$inst ni $on_segments} {
+    utl::error FLW 31 "[$inst getName] is a [[$inst getMaster] getName], which has no scan twin and lies on no scan path of the RTL"
+  }
+}
+utl::info FLW 32 "$swapped flops swapped for scan flops, [llength $on_segments] flops without a scan twin on the RTL's scan paths"
 
 # --------------------------------------------------------------------------
 # Clock gates

@@ -127,6 +127,131 @@ proc synchronizer_first_stages {} {
 }
 
 # --------------------------------------------------------------------------
+# Scan paths written in the RTL
+# --------------------------------------------------------------------------
+
+# Input pins that a net reaches, through buffers, each with the number of
+# inverters passed on the way
+proc loads_through_inverters {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item current inversions
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+        }
+      } else {
+        lappend found [list $iterm $inversions]
+      }
+    }
+  }
+  return $found
+}
+
+proc is_scan_enable {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_en"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The kit has no scan flop with an asynchronous input, so the RTL writes the
+# scan path of such flops itself: scan_in[k] enters the first through an AND
+# with scan_en before D, and each further flop of the segment takes the one
+# before it on D. Returns the segment's flops, the net that continues the
+# chain (the last flop's QN) and each flop's inversion count, or an empty
+# segment with the port's net where the port reaches no standard cell.
+proc rtl_scan_segment {k} {
+  set port_net [port_net "scan_in\[$k\]"]
+  if {$port_net eq "NULL"} {
+    return [list {} $port_net {}]
+  }
+  set loads [loads_through_inverters $port_net]
+  set cell_loads 0
+  foreach load $loads {
+    if {![[[[lindex $load 0] getInst] getMaster] isBlock]} {
+      incr cell_loads
+    }
+  }
+  if {$cell_loads == 0} {
+    # No load, or a partition's scan input
+    return [list {} $port_net {}]
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 46 "scan_in\[$k\] drives [llength $loads] pins; an RTL scan path takes it to one gate"
+  }
+  lassign [lindex $loads 0] pin inversions
+  set gate [$pin getInst]
+  if {$inversions != 0 || ![string match AND2* [[$gate getMaster] getName]]} {
+    utl::error FLW 47 "scan_in\[$k\] reaches [$gate getName], not an AND with scan_en"
+  }
+  set other [$gate findITerm [expr {[[$pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+  if {![is_scan_enable [$other getNet]]} {
+    utl::error FLW 47 "scan_in\[$k\] reaches [$gate getName], not an AND with scan_en"
+  }
+  set net [[$gate findITerm Y] getNet]
+  set flops {}
+  set inversion_counts {}
+  while 1 {
+    set loads [loads_through_inverters $net]
+    set d_pins {}
+    foreach load $loads {
+      lassign $load iterm inversions
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [regexp {^(DFF|DHL|DLL)} $master]} {
+        lappend d_pins $load
+      }
+    }
+    if {[llength $flops] == 0 && ([llength $loads] != 1 || [llength $d_pins] != 1 || [lindex $d_pins 0 1] != 0)} {
+      utl::error FLW 48 "the scan AND of scan_in\[$k\] does not drive one flop's D alone, without inversion"
+    }
+    if {[llength $d_pins] == 0} {
+      break
+    }
+    if {[llength $d_pins] > 1} {
+      utl::error FLW 48 "[[lindex $flops end] getName] drives the D of [llength $d_pins] flops without scan"
+    }
+    lassign [lindex $d_pins 0] iterm inversions
+    if {[llength $flops] > 0} {
+      # The flop before drives its follower from QN
+      lset inversion_counts end [expr {$inversions + 1}]
+    }
+    set flop [$iterm getInst]
+    if {$flop in $flops} {
+      utl::error FLW 48 "the scan segment of scan_in\[$k\] loops at [$flop getName]"
+    }
+    lappend flops $flop
+    lappend inversion_counts 1
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 48 "[$flop getName] has no QN net to continue chain $k"
+    }
+  }
+  return [list $flops $net $inversion_counts]
+}
+
+# --------------------------------------------------------------------------
 # Chain order
 # --------------------------------------------------------------------------
 
@@ -182,8 +307,12 @@ proc keep_synchronizers_inside {chain stages} {
 
 # SDFH has only QN, so every flop inverts the shifted bit. The last flop
 # reaches scan_out through an AND with scan_mode, so the port is 0 in func.
-proc stitch_chain {k chain and_cell} {
-  set previous [port_net "scan_in\[$k\]"]
+# The chain starts at scan_in[k], or at the net that an RTL scan segment
+# gives.
+proc stitch_chain {k chain and_cell {previous ""}} {
+  if {$previous eq ""} {
+    set previous [port_net "scan_in\[$k\]"]
+  }
   foreach flop $chain {
     connect_pin $flop SI $previous
     set previous [output_net $flop QN]

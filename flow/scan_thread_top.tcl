@@ -95,16 +95,32 @@ foreach flop $own_flops {
   }
 }
 
+# A chain whose scan_in reaches a scan segment of the RTL (the register
+# port's core_down pair on chain 11) starts with that segment, and the
+# flow's flops follow its last flop.
+proc stitch_own_chain {k chain and_cell clock} {
+  lassign [rtl_scan_segment $k] segment start inversion_counts
+  set rows {}
+  set position 0
+  foreach flop $segment inversions $inversion_counts {
+    if {[clock_source $flop] ne $clock} {
+      utl::error FLW 86 "[$flop getName] on chain $k is clocked by [clock_source $flop], not $clock"
+    }
+    lappend rows [list $k $position flop [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName] 1 $inversions]
+    incr position
+  }
+  stitch_chain $k $chain $and_cell $start
+  return [concat $rows [flop_rows $k $chain $position]]
+}
+
 set k 8
 foreach chain [order_chains $core_flops 3 $column_width] {
   set chain [keep_synchronizers_inside $chain $stages]
-  stitch_chain $k $chain $and_cell
-  set rows [concat $rows [flop_rows $k $chain 0]]
+  set rows [concat $rows [stitch_own_chain $k $chain $and_cell core_clk]]
   incr k
 }
 set chain [lindex [order_chains $register_flops 1 $column_width] 0]
 set chain [keep_synchronizers_inside $chain $stages]
-stitch_chain 11 $chain $and_cell
-set rows [concat $rows [flop_rows 11 $chain 0]]
+set rows [concat $rows [stitch_own_chain 11 $chain $and_cell reg_clk]]
 
 write_chain_file $chain_file $rows

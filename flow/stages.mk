@@ -75,7 +75,7 @@ $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan_%.tcl $(FLOW_COMMO
 $(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON)
 	$(call stage,flow/pdn_$*.tcl,2_pdn)
 
-$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_pdn.odb flow/scan_replace.tcl $(FLOW_COMMON)
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_pdn.odb flow/scan_replace.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call stage,flow/scan_replace.tcl,3_scan)
 
 $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_scan.odb constraints/%_func.sdc flow/global_place.tcl \

@@ -315,6 +315,8 @@ module lewes_rpl (
 
   // Chains 0 to 7 run through the partitions in series and chains 8 to 11
   // are the top's own. Scan insertion stitches them and drives scan_out.
+  // Chain 11 begins in the register port, whose core_down pair takes
+  // scan_in[11] here; scan insertion continues it from that pair.
   assign scan_out = 12'd0;
 
   // ------------------------------------------------------------------------
@@ -395,7 +397,9 @@ module lewes_rpl (
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .reg_irq        (reg_irq),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en),
+    .scan_in        (scan_in[11]),
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
     .core_rst_raw_n (core_rst_n),

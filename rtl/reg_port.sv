@@ -13,7 +13,9 @@ module reg_port (
   output logic [63:0] reg_rdata,
   output logic        reg_irq,
 
+  input  logic        scan_mode,
   input  logic        scan_en,
+  input  logic        scan_in,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -37,6 +39,7 @@ module reg_port (
   logic        capture_clk;
   logic        waiting;
   logic        request;
+  logic        core_set_n;
   logic        core_down_first;
   logic        core_down;
   logic        raise;
@@ -99,13 +102,18 @@ module reg_port (
   // edges after it ends. A synchronized copy would arrive after the core had
   // been reset, and an acknowledge taken meanwhile would report an access
   // that the reset undid. These two flops are the design's only asynchronous
-  // ones and stay out of the scan chains.
-  always_ff @(posedge reg_clk or negedge core_rst_raw_n) begin
-    if (!core_rst_raw_n) begin
+  // ones. The kit has no scan flop with an asynchronous input, so their scan
+  // path is written here: scan_mode holds the set off, and in shift the pair
+  // is the head of the reg_clk chain, scan_in entering core_down_first
+  // through the multiplexer below, whose functional input is 0.
+  assign core_set_n = core_rst_raw_n || scan_mode;
+
+  always_ff @(posedge reg_clk or negedge core_set_n) begin
+    if (!core_set_n) begin
       core_down_first <= 1'b1;
       core_down       <= 1'b1;
     end else begin
-      core_down_first <= 1'b0;
+      core_down_first <= scan_en && scan_in;
       core_down       <= core_down_first;
     end
   end

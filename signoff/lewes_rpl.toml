@@ -95,7 +95,7 @@ reason = "raw core reset into the hardened partitions, each of which synchronize
 scheme = "other"
 from   = ["core_rst_n"]
 to     = ["u_reg_port.core_down*"]
-reason = "raw core reset on the asynchronous set of the register port's core_down pair, so that no acknowledge is taken once a core reset has begun (Lewes-RPL Interface Specification, section 9.1); its release is taken through the pair, whose first stage loads a constant 0"
+reason = "raw core reset, through an OR with scan_mode, on the asynchronous set of the register port's core_down pair, so that no acknowledge is taken once a core reset has begun (Lewes-RPL Interface Specification, section 9.1); its release is taken through the pair, whose first stage loads a constant 0"
 
 [[crossing]]
 scheme = "reset"
