@@ -173,6 +173,8 @@ foreach net [[block] getNets] {
     }
     if {$rule eq "NULL"} {
       assign_ndr -ndr eco_trunk_clear -net [$net getName]
+    } elseif {![string match "*eco_trunk_clear" [$rule getName]]} {
+      assign_ndr -ndr [merged_rule $rule eco_trunk_clear] -net [$net getName]
     }
     incr rerouted
     incr near $close

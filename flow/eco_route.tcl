@@ -36,7 +36,12 @@ proc find_listed_net {name} {
 }
 
 # Wires off the listed nets, which then route again; the count of nets
-# whose wires came off. A rule, where given, goes on each net without one.
+# whose wires came off. A rule, where given, goes on each net: as it stands
+# on a net without one, and merged with the rule that a net already has
+# (a clock net keeps the tree builder's widths and spacings, and takes the
+# larger of the two on each layer). A listed net kept its tree rule alone
+# in the call of 5338cee, and the router put it beside a trunk wire again
+# in every attempt (FLW-0172 on clknet_0_u_reg_block.g_events[1].u_nak_gate.gated_clk).
 proc take_off_listed_nets {names {rule ""}} {
   set count 0
   foreach name $names {
@@ -45,11 +50,58 @@ proc take_off_listed_nets {names {rule ""}} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
-    if {$rule ne "" && [$net getNonDefaultRule] eq "NULL"} {
+    if {$rule eq ""} {
+      continue
+    }
+    set old [$net getNonDefaultRule]
+    if {$old eq "NULL"} {
       assign_ndr -ndr $rule -net [$net getName]
+    } elseif {[$old getName] ne $rule && ![string match "*+$rule" [$old getName]]} {
+      assign_ndr -ndr [merged_rule $old $rule] -net [$net getName]
     }
   }
   return $count
+}
+
+# A rule with, on each layer, the larger width and spacing of two rules;
+# created once under both names
+proc merged_rule {first second_name} {
+  set name "[$first getName]+$second_name"
+  if {[[block] findNonDefaultRule $name] ne "NULL"} {
+    return $name
+  }
+  set second [[block] findNonDefaultRule $second_name]
+  if {$second eq "NULL"} {
+    utl::error FLW 175 "rule $second_name is not in the database"
+  }
+  set widths [dict create]
+  set spacings [dict create]
+  foreach tech_layer [[[ord::get_db] getTech] getLayers] {
+    if {[$tech_layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer [$tech_layer getName]
+    foreach source [list $first $second] {
+      set layer_rule [$source getLayerRule $tech_layer]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      foreach {values value} [list widths [$layer_rule getWidth] spacings [$layer_rule getSpacing]] {
+        if {![dict exists [set $values] $layer] || [dict get [set $values] $layer] < $value} {
+          dict set $values $layer $value
+        }
+      }
+    }
+  }
+  set width_list {}
+  set spacing_list {}
+  dict for {layer value} $widths {
+    lappend width_list $layer [um $value]
+    lappend spacing_list $layer [um [dict get $spacings $layer]]
+  }
+  create_ndr -name $name -width $width_list -spacing $spacing_list
+  utl::info FLW 176 "rule $name: widths $width_list, spacings $spacing_list"
+  return $name
 }
 
 # detailed_route; on DRT-1231 the pin's net is added to the list and the
