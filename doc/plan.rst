@@ -325,15 +325,16 @@ register port's ``core_down`` pair (``DFFASRHQNx1``, set asynchronously by
 ``scan_in[11]`` reaches the first flop's D through an AND with ``scan_en``, the
 second flop takes the first, and ``scan_mode`` holds their set off. The flow
 checks that structure (``flow/scan_stitch.tcl``) and continues chain 11 from
-the second flop's ``QN``. The chains of the frozen netlist are listed below. The lockup latches add no shift cycle.
+the second flop's ``QN``. The chains of the build of 5338cee (R51, R52) are
+listed below. The lockup latches add no shift cycle.
 
 ========== ============ ============================================
 Chains     Clock        Flops
 ========== ============ ============================================
-0 to 7     ``core_clk`` 458 or 459 a partition and the top's stage,
-                        1,833 or 1,837 in all
-8 to 10    ``core_clk`` 337, 337 and 338
-11         ``reg_clk``  153
+0 to 7     ``core_clk`` 461 or 462 a partition and the top's stage,
+                        1,845 or 1,849 in all
+8 to 10    ``core_clk`` 337, 338 and 338
+11         ``reg_clk``  158, the ``core_down`` pair first
 ========== ============ ============================================
 
 6. Floorplan

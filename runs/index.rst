@@ -67,6 +67,8 @@ R47 lewes_rpl 0964df7 GDS, no verdict    +50.4    0.0       +5.1      0        .
 R48 rpl_link  2dd38e0 global route (tr.) +15.7    0.0       +7.5      0        .     10,901
 R49 rpl_link  f00ddd2 GDS, sign-off PASS +10.0    0.0       +2.1      0        0     10,901
 R50 lewes_rpl f00ddd2 GDS, sign-off PASS +41.1    0.0       +8.8      0        0     74,904
+R51 rpl_link  5338cee GDS, sign-off PASS +19.5    0.0       +4.7      0        0     10,867
+R52 lewes_rpl b5c1fbf GDS (trial)        +22.5    0.0       +4.9      0        0     74,862
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -192,4 +194,6 @@ on and the whole top; their areas are those of the routed stage.
 * R48 Partition Trials: Clock Nets First in Global Routing (``r48_partition_groute_clocks.rst``)
 * R49 Partition of the Make Signoff of f00ddd2 (``r49_partition_signoff.rst``)
 * R50 Top of the Make Signoff of f00ddd2 (``r50_top_signoff.rst``)
+* R51 Partition of the Make Signoff of 5338cee (``r51_partition_signoff.rst``)
+* R52 Top of the Make Signoff of 5338cee, ECO Stage Finished at b5c1fbf (``r52_top_signoff.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

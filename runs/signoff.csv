@@ -20,16 +20,16 @@ rpl_link,bench_link_gbps,281.63
 rpl_link,bench_measure_end_ns,18715.9
 rpl_link,bench_measure_start_ns,4171.86
 rpl_link,bench_nak_to_replay_cycles,11
-rpl_link,cell_area_um2,4271.79
+rpl_link,cell_area_um2,4237.94
 rpl_link,core_area_um2,17518.4
 rpl_link,die_area_um2,18097.2
 rpl_link,excepted_endpoints,4
 rpl_link,exceptions,8
-rpl_link,hold_slack_ns,0.002065
+rpl_link,hold_slack_ns,0.004675
 rpl_link,max_delays_ns,3.6
 rpl_link,period_ns,0.909
-rpl_link,power_mw,39.75
-rpl_link,setup_slack_ns,0.010005
+rpl_link,power_mw,39.6661
+rpl_link,setup_slack_ns,0.019455
 rpl_link,synth_cells,25676
 rpl_link,timed_endpoints,18018
-rpl_link,wire_length_um,377809
+rpl_link,wire_length_um,375959

@@ -32,33 +32,36 @@ timeout applied at a late replay start, a go-back-N start that walked freed
 entries, two empty cycles for one ACK in a selective replay, a fresh NAK
 that overtook an older one, and a register access broken by a core reset.
 Each has a testbench run that fails on release 1.1's RTL. The register port
-now takes the raw `core_rst_n` into two asynchronously set flops, the
-design's only asynchronous ones (Lewes-RPL Design Specification, section 5).
+takes the raw `core_rst_n` into two asynchronously set flops, the design's
+only asynchronous ones; the kit has no scan flop with an asynchronous
+input, so the RTL writes their scan path and they head the top's chain 11.
+Both levels are full scan (Lewes-RPL Design Specification, sections 5 and
+5.2).
 
-The build of this revision comes from `make signoff NUM_THREADS=12` in a
-fresh checkout with `build/` empty, called at 575be90 (20:46 UTC on
-2026-12-26) and again at f00ddd2 in the same checkout (22:51 UTC), after
-the first call's partition sign-off failed hold at FF by 0.92 ps on
-`fab_flit[21]` (R49, section 3). The second call took the partition's
-stages up to the extracted detailed routing from the first, since their
-inputs had not changed, and ran the partition's ECO, GDS and views, the
-whole top, both sign-off runs and `make -k checks`. It gives
-**SIGNOFF PASS** for the partition (28 checks, R49) and **SIGNOFF PASS**
-for the top (29 checks, R50). The call ended with status 0: every project
-check of `make -k checks` passed, scan shift and four-state reset at both
-levels, SLVT, IR share, flat timing (skew 64.9 ps at SS, hold +4.6 ps at
-FF), stage margins, the hand-off views, the R and C fit and the trunk.
+The latest build is not one call from an empty `build/`, and the top of
+this revision is not yet signed off:
 
-Two flow changes answer the failures before it. The call of 0964df7
-(R47) failed the partition's port skew on clock nets that global routing
-took round the metadata SRAM: the partition's global routing now routes
-clock nets first, and routes the repaired netlist again in full when a
-repair's incremental routes detour a clock net (R48). The first call of
-this build failed hold by 0.92 ps where the flow read +0.02 ps: the
-partition's ECO now mends hold to 2 ps (Lewes-RPL Constraints, section 5). The walker
-ports' budget of 500 ps (4b1a333), `sts_replay`'s transmit-path term from
-a register (83416c4) and a tie cell beside each tied pin at the top
-(0964df7) answer the failures of R44 and R45.
+* A fresh clone of 5338cee (the full-scan mend) with `build/` empty ran
+  `make signoff NUM_THREADS=12` from 02:49 UTC on 2026-12-27. It built the
+  partition, whose sign-off gives **SIGNOFF PASS** (28 checks, R51), and
+  the top to its detailed routing and first ECO. The call was ended at
+  05:27 during the top's second ECO, by a signal meant for a trial build's
+  make of the same targets.
+* A second call in the same checkout ran the top's ECO stage again. Its
+  second ECO stopped three times with FLW-0172 on a clock net that kept the
+  tree builder's rule instead of the trunk clearance rule (R52, section 3);
+  b5c1fbf merges the two rules on such a net.
+* The top's ECO stage of b5c1fbf then ran on that checkout's routed top
+  (trial R52): its second ECO's second attempt routed clean (final
+  flow reading +22.5 ps setup at SS, +4.9 ps hold at FF, skew 64.9 ps).
+  Its sign-off run is recorded in R52, section 5.
+
+On the earlier netlist (build of f00ddd2) the scan checks now fail on the
+two flops, which were off the chains; on this build every chain shifts,
+chain 11 through both flops (`make check-scan-lewes_rpl` of R52's
+database). The figures of the targets table below come from the build of
+f00ddd2 (R49, R50), whose top left the two flops off the chains, except
+where a row names R51 or R52.
 
 Release 1.1 (5edec61, R37, R38) remains the last release, and `v1.1` its
 tag; this build is not tagged.
@@ -78,10 +81,11 @@ margins:
 | R41, top | 1.1 | top 2.321 mW (-6.0%) | held: tree +57.2 ps, global route +27.6 ps, routed +35.8 ps |
 | R44, make signoff of 4abf24c, recovery off | mended | 10.777 mW (0.0%) | fail: tree stage -9.9 and -3.5 ps |
 | R49, make signoff of f00ddd2, recovery off | mended | 10.833 mW (+0.5%) | held: 23.2 of 70, 19.8 of 55 and 10.4 of 30 ps consumed |
+| R51, make signoff of 5338cee, recovery off | mended | 10.752 mW (-0.2%) | not checked (`make checks` did not run on this build) |
 
 On the mended RTL, whose partition has about 1,700 more synthesized cells,
-the partition's own power is 0.5% above release 1.1's, and the 10% asked
-is not met. The top's own cells take 2.540 mW (R50), above release 1.1's
+the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
+-0.2%), and the 10% asked is not met. The top's own cells take 2.540 mW (R50), above release 1.1's
 2.469 mW. The guarded recovery (R46) has not run on the mended RTL.
 
 `signoff/pending` is empty.
@@ -90,40 +94,43 @@ is not met. The top's own cells take 2.540 mW (R50), above release 1.1's
 
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their
-typical-only abstract views and are estimates. Every figure comes from the
-build of f00ddd2 (section Status): the partition from R49, the top from
-R50, and the project checks from the `make -k checks` of the second call,
-on the same folder.
+typical-only abstract views and are estimates. Rows that name R51 come
+from the partition of the call of 5338cee, and the scan row's top figure
+from the routed top of that call (section Status). Every other figure
+comes from the build of f00ddd2: the top from R50 and the project checks
+from the `make -k checks` of that build. The top of f00ddd2 left the two
+`core_down` flops off the chains; its other figures are not those of
+this revision's top.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Partition setup and hold, sign-off | 0 ps or better | +10.0 ps (SS), +2.1 ps (FF) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Partition setup and hold, sign-off | 0 ps or better | +19.5 ps (SS), +4.7 ps (FF) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Top setup and hold, sign-off, func | 0 ps or better | +41.1 ps (SS), +8.8 ps (FF) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 | Top setup, sign-off, shift | 0 ps or better | +4,462.5 ps at SS | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 | Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 534.1 ps, 64.9 ps at SS; 357.3 ps, 67.4 ps at FF (flat setup +11.0 ps SS, hold +23.9 ps SS and +4.6 ps FF) | `make check-flat-timing` of R49 and R50 | f00ddd2 |
-| Port skew, partition | 45.5 ps | 30.6 ps at SS (`walk_evt_seq[7]`) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
-| Clock slew at TT, register pins | 60 ps | 27.0 ps (partition), 18.7 ps (top) | [R49](runs/r49_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Slew, every pin | 320 ps | 300.7 ps at `_24869_/A` (partition), 264.8 ps at `_7196_/B` (top) | [R49](runs/r49_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.37% | `make check-ir` of R49 | f00ddd2 |
+| Port skew, partition | 45.5 ps | 33.4 ps at SS (`walk_evt_seq[4]`) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
+| Clock slew at TT, register pins | 60 ps | 26.0 ps (partition, R51), 18.7 ps (top, R50) | [R51](runs/r51_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | 5338cee, f00ddd2 |
+| Slew, every pin | 320 ps | 301.2 ps at `wire1716/A` (partition, R51), 264.8 ps at `_7196_/B` (top, R50) | [R51](runs/r51_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | 5338cee, f00ddd2 |
+| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.38% | sign-off of R51 | 5338cee |
 | Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | `make check-ir` of R50 | f00ddd2 |
 | Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.22% | `make check-ir` of R49 and R50 | f00ddd2 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Synthesized cells, top | at most 10,000 (ceiling) | 4,644 | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 | SLVT share | at most 28% | 8.66% (partition), 4.59% (top), 8.39% (chip) | `make check-slvt` of R49 and R50 | f00ddd2 |
 | Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R49) | f00ddd2 |
 | Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R49) | f00ddd2 |
-| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R49, R50 | f00ddd2 |
-| Scan chains | every chain shifts | 8 partition chains (3,695 flops), 12 top chains (15,957 flops) pass; the top's two asynchronous flops are off the chains | `make check-scan-*` of R49 and R50 | f00ddd2 |
+| Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 flops, R49); 12 top chains (15,959 storage cells, the two `core_down` flops at the head of chain 11) pass on the top's routed database before its ECO | `make check-scan-*` of R49; `checks/scan_shift.py` on R52's `8_route.odb` | f00ddd2, 5338cee |
 | R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.986 (placement), paths -6.3% to +4.5%; top C 1.033 and 1.017, paths -6.3% to +1.0% | `make check-rc-fit` of R49 and R50 | f00ddd2 |
 | Trunk R and C | 10% on R, 5% on C | met: R 0.960, C 0.972 of the extracted over 6 trunk nets | `make check-trunk` of R50 | f00ddd2 |
 | Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.8 of 55, 10.4 of 30 ps consumed; top 66.4 of 70, 36.0 of 55, 4.8 of 105 ps | `make check-stage-margins` of R49 and R50 | f00ddd2 |
-| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.750 mW total, 10.833 mW own; the 10% is not met | [R49](runs/r49_partition_signoff.rst) | f00ddd2 |
+| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.666 mW total, 10.752 mW own; the 10% is not met | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 172.218 mW total, 2.540 mW own; not met | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 
 ## Layout of the repository
