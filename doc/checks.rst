@@ -614,7 +614,7 @@ copies, not through make, and the LEF and SDC parts were not run again.
   clone of 5338cee whose call of ``make signoff`` built and signed off the
   partition and built the top to its detailed routing, then was ended
   during the top's second ECO; a second call in the same checkout whose
-  second ECO failed three attempts on FLW-0172; and the top's ECO stage,
+  second ECO failed two attempts on FLW-0172; and the top's ECO stage,
   GDS and sign-off run at b5c1fbf in that checkout. It is not one call
   from an empty ``build/``, and release 1.1 (5edec61) remains the last
   release.
@@ -664,7 +664,7 @@ copies, not through make, and the LEF and SDC parts were not run again.
   minutes. Every net that an ECO routes anew now gets the clearance rule
   from the start; the rule on all nets near the trunk cost too much
   rerouting (R41, section 3). The top still needs two ECO stages. In the
-  call of 5338cee the router put a clock-gate root net, which kept the tree
+  build of 5338cee the router put a clock-gate root net, which kept the tree
   builder's rule, beside the trunk in three attempts running; from
   b5c1fbf such a net takes the two rules merged (R52, section 3).
 * The partition's global routing: M6 held back by a tenth cured the tree's

@@ -19,8 +19,9 @@ router process went on to 05:40 and stopped with FLW-0172.
 ``make signoff NUM_THREADS=12`` was called again in the same checkout at
 05:41. It took the top's stages up to the extracted detailed routing from
 the first call and ran the ECO stage again: the first ECO, then the second
-ECO, whose first three attempts each stopped with FLW-0172 on the same
-clock net (section 3). That call was stopped during the fourth attempt.
+ECO, whose first two attempts each stopped with FLW-0172 on the same
+clock net as the first call's attempt (section 3). That call was ended
+during its third attempt.
 
 The checkout was moved to b5c1fbf, which gives such a net the tree
 builder's rule merged with the trunk clearance rule, and
@@ -75,7 +76,8 @@ The next attempts took the listed net's wires off but left its rule as it
 was: ``take_off_listed_nets`` gave the clearance rule only to a net without
 a rule, and this net carries the tree builder's ``CTS_NDR_11`` (double
 spacing, 0.064 um on M6 and M7, against the clearance rule's 0.128 um). The
-router put it beside the trunk again in attempts 2 and 3. From b5c1fbf a
+router put it beside the trunk again in the second call's first two
+attempts. From b5c1fbf a
 listed or rerouted net with another rule takes a merged rule, on every
 layer the larger width and spacing of the two (``CTS_NDR_11+eco_trunk_clear``
 for this net).

@@ -48,9 +48,10 @@ this revision is not yet signed off:
   05:27 during the top's second ECO, by a signal meant for a trial build's
   make of the same targets.
 * A second call in the same checkout ran the top's ECO stage again. Its
-  second ECO stopped three times with FLW-0172 on a clock net that kept the
-  tree builder's rule instead of the trunk clearance rule (R52, section 3);
-  b5c1fbf merges the two rules on such a net.
+  second ECO stopped twice with FLW-0172, as the first call's had once, on
+  a clock net that kept the tree builder's rule instead of the trunk
+  clearance rule (R52, section 3), and the call was ended during the third
+  attempt; b5c1fbf merges the two rules on such a net.
 * The top's ECO stage of b5c1fbf then ran on that checkout's routed top
   (trial R52): its second ECO's second attempt routed clean (final
   flow reading +22.5 ps setup at SS, +4.9 ps hold at FF, skew 64.9 ps).
@@ -58,8 +59,8 @@ this revision is not yet signed off:
 
 On the earlier netlist (build of f00ddd2) the scan checks now fail on the
 two flops, which were off the chains; on this build every chain shifts,
-chain 11 through both flops (`make check-scan-lewes_rpl` of R52's
-database). The figures of the targets table below come from the build of
+chain 11 through both flops (`checks/scan_shift.py` on the top's routed
+database before its ECO, R52 section 4). The figures of the targets table below come from the build of
 f00ddd2 (R49, R50), whose top left the two flops off the chains, except
 where a row names R51 or R52.
 
