@@ -68,7 +68,7 @@ R48 rpl_link  2dd38e0 global route (tr.) +15.7    0.0       +7.5      0        .
 R49 rpl_link  f00ddd2 GDS, sign-off PASS +10.0    0.0       +2.1      0        0     10,901
 R50 lewes_rpl f00ddd2 GDS, sign-off PASS +41.1    0.0       +8.8      0        0     74,904
 R51 rpl_link  5338cee GDS, sign-off PASS +19.5    0.0       +4.7      0        0     10,867
-R52 lewes_rpl b5c1fbf GDS (trial)        +22.5    0.0       +4.9      0        0     74,862
+R52 lewes_rpl b5c1fbf GDS, sign-off PASS +22.5    0.0       +5.0      0        0     74,862
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.

@@ -142,6 +142,45 @@ first one's D and ``core_rst_n OR scan_mode`` on both sets.
 5. Results
 ==========
 
+``signoff run signoff/lewes_rpl.toml --record`` ran on this database from
+07:44 to 08:06 UTC. The verdict is **SIGNOFF PASS**:
+
+::
+
+    PASS  slack        39 of 39 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 54 s
+    PASS  crossings    11 of 11 items passed, 56 s
+    PASS  structure    6 of 6 items passed, 57 s
+    PASS  drc          3 of 3 items passed, 1150 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lewes_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== ============ ============
+Figure                          R50          R52
+=============================== ============ ============
+setup, SS, func (ps)            +41.1        +22.5
+hold, FF (ps)                   +8.8         +5.0
+setup, SS, shift (ps)           +4,462.5     +4,428.4
+worst slew, SS (ps)             264.8        318.6
+placed cells                    9,520        9,169
+synthesized cells               4,644        4,647
+power (mW)                      172.218      171.849
+own cells (mW)                  2.540        2.507
+IR drop (VDD, VSS)              0.87, 0.85%  0.86, 0.85%
+mutants, all and control        96.7%, 95%   96.7%, 95%
+=============================== ============ ============
+
+The worst setup path is ``core_reset_n`` to ``u_link3/walk_rsp_valid``
+(+22.5 ps), and the worst hold path at FF ``scan_in[9]`` to
+``cfg_load[1]``'s SI (+5.0 ps). The recovery check from ``core_rst_n`` to
+the ``core_down`` pair's set reads +548.6 ps at SS. The worst slew is
+318.6 ps at ``_6694_/B`` (SS), 1.4 ps inside the 320 ps limit. The mutant
+survivors are 17 and 103, as in R50. ``--record`` wrote the top's figures
+to ``runs/signoff.csv``, which holds the partition's from R51.
+
+``make -k checks`` (flat timing, stage margins, SLVT, IR share, views, R
+and C fit, trunk, four-state reset) did not run on this build.
+
 The layout, with the partitions merged:
 
 .. image:: r52_lewes_rpl_gds.png

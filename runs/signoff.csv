@@ -3,19 +3,19 @@ lewes_rpl,bench_link_gbps,281.63
 lewes_rpl,bench_measure_end_ns,18715.9
 lewes_rpl,bench_measure_start_ns,4171.86
 lewes_rpl,bench_nak_to_replay_cycles,11
-lewes_rpl,cell_area_um2,1386.19
+lewes_rpl,cell_area_um2,1341.9
 lewes_rpl,core_area_um2,97608.4
 lewes_rpl,die_area_um2,106296
-lewes_rpl,excepted_endpoints,644
+lewes_rpl,excepted_endpoints,638
 lewes_rpl,exceptions,21
-lewes_rpl,hold_slack_ns,0.008828
+lewes_rpl,hold_slack_ns,0.004968
 lewes_rpl,max_delays_ns,18.218
 lewes_rpl,period_ns,0.909
-lewes_rpl,power_mw,172.218
-lewes_rpl,setup_slack_ns,0.041083
-lewes_rpl,synth_cells,4644
+lewes_rpl,power_mw,171.849
+lewes_rpl,setup_slack_ns,0.022482
+lewes_rpl,synth_cells,4647
 lewes_rpl,timed_endpoints,9998
-lewes_rpl,wire_length_um,233876
+lewes_rpl,wire_length_um,231256
 rpl_link,bench_link_gbps,281.63
 rpl_link,bench_measure_end_ns,18715.9
 rpl_link,bench_measure_start_ns,4171.86

@@ -38,8 +38,8 @@ input, so the RTL writes their scan path and they head the top's chain 11.
 Both levels are full scan (Lewes-RPL Design Specification, sections 5 and
 5.2).
 
-The latest build is not one call from an empty `build/`, and the top of
-this revision is not yet signed off:
+Both levels of this revision's layout give **SIGNOFF PASS**, but the
+build is not one call from an empty `build/`:
 
 * A fresh clone of 5338cee (the full-scan mend) with `build/` empty ran
   `make signoff NUM_THREADS=12` from 02:49 UTC on 2026-12-27. It built the
@@ -54,15 +54,17 @@ this revision is not yet signed off:
   attempt; b5c1fbf merges the two rules on such a net.
 * The top's ECO stage of b5c1fbf then ran on that checkout's routed top
   (trial R52): its second ECO's second attempt routed clean (final
-  flow reading +22.5 ps setup at SS, +4.9 ps hold at FF, skew 64.9 ps).
-  Its sign-off run is recorded in R52, section 5.
+  flow reading +22.5 ps setup at SS, +4.9 ps hold at FF, skew 64.9 ps),
+  and its sign-off run gives **SIGNOFF PASS** (29 checks, equiv, rtl,
+  crossings and structure among them). `make -k checks` did not run on
+  this build.
 
 On the earlier netlist (build of f00ddd2) the scan checks now fail on the
 two flops, which were off the chains; on this build every chain shifts,
 chain 11 through both flops (`checks/scan_shift.py` on the top's routed
-database before its ECO, R52 section 4). The figures of the targets table below come from the build of
-f00ddd2 (R49, R50), whose top left the two flops off the chains, except
-where a row names R51 or R52.
+The targets table below gives the sign-off figures of R51 and R52, and
+the project checks of the build of f00ddd2 (R49, R50), whose top left the
+two flops off the chains.
 
 Release 1.1 (5edec61, R37, R38) remains the last release, and `v1.1` its
 tag; this build is not tagged.
@@ -86,7 +88,7 @@ margins:
 
 On the mended RTL, whose partition has about 1,700 more synthesized cells,
 the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
--0.2%), and the 10% asked is not met. The top's own cells take 2.540 mW (R50), above release 1.1's
+-0.2%), and the 10% asked is not met. The top's own cells take 2.507 mW (R52), above release 1.1's
 2.469 mW. The guarded recovery (R46) has not run on the mended RTL.
 
 `signoff/pending` is empty.
@@ -95,44 +97,42 @@ the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
 
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their
-typical-only abstract views and are estimates. Rows that name R51 come
-from the partition of the call of 5338cee, and the scan row's top figure
-from the routed top of that call (section Status). Every other figure
-comes from the build of f00ddd2: the top from R50 and the project checks
-from the `make -k checks` of that build. The top of f00ddd2 left the two
-`core_down` flops off the chains; its other figures are not those of
-this revision's top.
+typical-only abstract views and are estimates. Rows that name R51 or R52
+come from this revision's layout (section Status). Rows that name R49 or
+R50 come from the project checks of the build of f00ddd2, whose top left
+the two `core_down` flops off the chains; they are not yet measured on
+this revision's layout.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R52](runs/r52_top_signoff.rst) | b5c1fbf on 5338cee's stages |
 | Partition setup and hold, sign-off | 0 ps or better | +19.5 ps (SS), +4.7 ps (FF) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top setup and hold, sign-off, func | 0 ps or better | +41.1 ps (SS), +8.8 ps (FF) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Top setup, sign-off, shift | 0 ps or better | +4,462.5 ps at SS | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
+| Top setup and hold, sign-off, func | 0 ps or better | +22.5 ps (SS), +5.0 ps (FF) | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
+| Top setup, sign-off, shift | 0 ps or better | +4,428.4 ps at SS | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
 | Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 534.1 ps, 64.9 ps at SS; 357.3 ps, 67.4 ps at FF (flat setup +11.0 ps SS, hold +23.9 ps SS and +4.6 ps FF) | `make check-flat-timing` of R49 and R50 | f00ddd2 |
 | Port skew, partition | 45.5 ps | 33.4 ps at SS (`walk_evt_seq[4]`) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Clock slew at TT, register pins | 60 ps | 26.0 ps (partition, R51), 18.7 ps (top, R50) | [R51](runs/r51_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | 5338cee, f00ddd2 |
-| Slew, every pin | 320 ps | 301.2 ps at `wire1716/A` (partition, R51), 264.8 ps at `_7196_/B` (top, R50) | [R51](runs/r51_partition_signoff.rst), [R50](runs/r50_top_signoff.rst) | 5338cee, f00ddd2 |
+| Clock slew at TT, register pins | 60 ps | 26.0 ps (partition), 19.5 ps (top) | [R51](runs/r51_partition_signoff.rst), [R52](runs/r52_top_signoff.rst) | 5338cee, b5c1fbf |
+| Slew, every pin | 320 ps | 301.2 ps at `wire1716/A` (partition), 318.6 ps at `_6694_/B` (top) | [R51](runs/r51_partition_signoff.rst), [R52](runs/r52_top_signoff.rst) | 5338cee, b5c1fbf |
 | Static IR drop, partition | 1% | VDD 0.26%, VSS 0.38% | sign-off of R51 | 5338cee |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | `make check-ir` of R50 | f00ddd2 |
+| Static IR drop, top | 2% | VDD 0.86%, VSS 0.85% | sign-off of R52 | b5c1fbf |
 | Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.22% | `make check-ir` of R49 and R50 | f00ddd2 |
 | Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
 | Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
 | Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,644 | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,647 | [R52](runs/r52_top_signoff.rst) | 5338cee |
 | SLVT share | at most 28% | 8.66% (partition), 4.59% (top), 8.39% (chip) | `make check-slvt` of R49 and R50 | f00ddd2 |
 | Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R49) | f00ddd2 |
 | Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R49) | f00ddd2 |
 | Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
+| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R52](runs/r52_top_signoff.rst) | 5338cee |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R49, R50 | f00ddd2 |
 | Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 flops, R49); 12 top chains (15,959 storage cells, the two `core_down` flops at the head of chain 11) pass on the top's routed database before its ECO | `make check-scan-*` of R49; `checks/scan_shift.py` on R52's `8_route.odb` | f00ddd2, 5338cee |
 | R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.986 (placement), paths -6.3% to +4.5%; top C 1.033 and 1.017, paths -6.3% to +1.0% | `make check-rc-fit` of R49 and R50 | f00ddd2 |
 | Trunk R and C | 10% on R, 5% on C | met: R 0.960, C 0.972 of the extracted over 6 trunk nets | `make check-trunk` of R50 | f00ddd2 |
 | Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.8 of 55, 10.4 of 30 ps consumed; top 66.4 of 70, 36.0 of 55, 4.8 of 105 ps | `make check-stage-margins` of R49 and R50 | f00ddd2 |
 | Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.666 mW total, 10.752 mW own; the 10% is not met | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 172.218 mW total, 2.540 mW own; not met | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
+| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 171.849 mW total, 2.507 mW own; not met | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
 
 ## Layout of the repository
 
