@@ -62,6 +62,8 @@ build is not one call from an empty `build/`:
 On the earlier netlist (build of f00ddd2) the scan checks now fail on the
 two flops, which were off the chains; on this build every chain shifts,
 chain 11 through both flops (`checks/scan_shift.py` on the top's routed
+database before its ECO, R52 section 4).
+
 The targets table below gives the sign-off figures of R51 and R52, and
 the project checks of the build of f00ddd2 (R49, R50), whose top left the
 two flops off the chains.
