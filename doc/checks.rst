@@ -610,36 +610,34 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
-* The latest build is that of 5338cee and b5c1fbf (R51, R52): a fresh
-  clone of 5338cee whose call of ``make signoff`` built and signed off the
-  partition and built the top to its detailed routing, then was ended
-  during the top's second ECO; a second call in the same checkout whose
-  second ECO failed two attempts on FLW-0172; and the top's ECO stage,
-  GDS and sign-off run at b5c1fbf in that checkout. It is not one call
-  from an empty ``build/``, and release 1.1 (5edec61) remains the last
-  release.
+* The latest build is one call of ``make signoff NUM_THREADS=12`` in a
+  fresh clone of 8bd6173 with ``build/`` empty (R53, R54): SIGNOFF PASS at
+  both levels and every check of ``make -k checks``. It is not tagged, and
+  release 1.1 (5edec61) remains the last release.
 * The flow's figures repeat at a fixed thread count only through the
-  tree stage: in R51 the partition's first global routing differs from
-  R49's by four vias at 12 threads on the same inputs, and the stages
-  after it part (R51, section 2).
+  tree stage: at 12 threads on the same inputs, R51's partition global
+  routing differs from R49's by four vias and its later stages part, while
+  R53 repeats R49 through the global-route stage (R53, section 2).
 * Clock nets in the partition's global routing: the flow routes clock
   nets first and routes the repaired netlist again when a repair detours
-  one (2dd38e0, R48). In R51 one clock net was detoured after the repairs
-  and none at the stage's end; port skew reads 33.4 ps at sign-off. The
+  one (2dd38e0, R48). In R53, as in R49, four clock nets were detoured
+  after the repairs and none at the stage's end; port skew reads 30.8 ps
+  at sign-off. The
   router's choice of nets to rip up was not read.
 * At the partition's inputs sign-off read hold 0.93 ps below the flow in
   R49 (``fab_flit[21]``), and 2.3 ps above it in R51 (``fab_flit[11]``:
-  +2.4 ps in the flow, +4.7 ps at sign-off). The ECO mends hold to 2 ps
-  (f00ddd2). Where the difference comes from was not found.
-* Power: the mended RTL's partition takes 10.752 mW in its own cells
-  (R51), 0.2% below release 1.1's 10.778 mW, against the 10% saving asked,
-  and the top's own cells 2.540 mW in R50 against 2.469 mW. Placed cells
-  (33,800 against 31,470) are above release 1.1's. The power recovery
+  +2.4 ps in the flow, +4.7 ps at sign-off). In R53 the worst hold path at
+  FF is ``scan_in[7]`` to ``nak_map[78]`` (+2.1 ps at sign-off, +2.0 ps
+  worst in the flow). The ECO mends hold to 2 ps (f00ddd2). Where the difference comes from was not found.
+* Power: the mended RTL's partition takes 10.833 mW in its own cells
+  (R53), 0.5% above release 1.1's 10.778 mW, against the 10% saving asked,
+  and the top's own cells 2.517 mW (R54) against 2.469 mW. Placed cells
+  (34,234 against 31,470) are above release 1.1's. The power recovery
   under a raised setup uncertainty held every stage margin on release
   1.1's RTL and saved 12.4% there (R46); it is off by default and has not
   run on the mended RTL.
-* Mutants: in R51 the partition catches 30 of 30 and 19 of 20 in control
-  logic, and on the RTL of 5338cee the top 29 of 30 and 19 of 20. The survivors are 107
+* Mutants: in R53 the partition catches 30 of 30 and 19 of 20 in control
+  logic, and in R54 the top 29 of 30 and 19 of 20. The survivors are 107
   (partition, control), 17 and 103 (top); none changes an output that
   the design can reach (Lewes-RPL Test Plan, section 7). The proof for
   103 was made in a harness outside the project.
@@ -666,7 +664,9 @@ copies, not through make, and the LEF and SDC parts were not run again.
   rerouting (R41, section 3). The top still needs two ECO stages. In the
   build of 5338cee the router put a clock-gate root net, which kept the tree
   builder's rule, beside the trunk in three attempts running; from
-  b5c1fbf such a net takes the two rules merged (R52, section 3).
+  b5c1fbf such a net takes the two rules merged (R52, section 3). In R54
+  the first attempt again stopped on such a net, not yet listed, and the
+  second routed clean with the merged rule (R54, section 3).
 * The partition's global routing: M6 held back by a tenth cured the tree's
   detour round the metadata SRAM (R27, R28). The tree buffer still stands
   west of that SRAM with most of its sinks east; moving such buffers to

@@ -325,7 +325,7 @@ register port's ``core_down`` pair (``DFFASRHQNx1``, set asynchronously by
 ``scan_in[11]`` reaches the first flop's D through an AND with ``scan_en``, the
 second flop takes the first, and ``scan_mode`` holds their set off. The flow
 checks that structure (``flow/scan_stitch.tcl``) and continues chain 11 from
-the second flop's ``QN``. The chains of the build of 5338cee (R51, R52) are
+the second flop's ``QN``. The chains of the build of 8bd6173 (R53, R54) are
 listed below. The lockup latches add no shift cycle.
 
 ========== ============ ============================================

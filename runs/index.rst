@@ -69,6 +69,8 @@ R49 rpl_link  f00ddd2 GDS, sign-off PASS +10.0    0.0       +2.1      0        0
 R50 lewes_rpl f00ddd2 GDS, sign-off PASS +41.1    0.0       +8.8      0        0     74,904
 R51 rpl_link  5338cee GDS, sign-off PASS +19.5    0.0       +4.7      0        0     10,867
 R52 lewes_rpl b5c1fbf GDS, sign-off PASS +22.5    0.0       +5.0      0        0     74,862
+R53 rpl_link  8bd6173 GDS, sign-off PASS +10.5    0.0       +2.1      0        0     10,901
+R54 lewes_rpl 8bd6173 GDS, sign-off PASS +33.1    0.0       +1.8      0        0     74,865
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -141,6 +143,8 @@ R49 and R50 come from a fresh checkout of 575be90, whose call of ``make
 signoff`` built the partition to GDS and failed its hold at sign-off, and a
 second call at f00ddd2 in the same checkout, which ran the partition's ECO
 on and the whole top; their areas are those of the routed stage.
+R53 and R54 come from one call of ``make signoff`` in a fresh checkout of
+8bd6173 with ``build/`` empty; their areas are those of the routed stage.
 
 2. Records
 ==========
@@ -196,4 +200,6 @@ on and the whole top; their areas are those of the routed stage.
 * R50 Top of the Make Signoff of f00ddd2 (``r50_top_signoff.rst``)
 * R51 Partition of the Make Signoff of 5338cee (``r51_partition_signoff.rst``)
 * R52 Top of the Make Signoff of 5338cee, ECO Stage Finished at b5c1fbf (``r52_top_signoff.rst``)
+* R53 Partition of the Make Signoff of 8bd6173 (``r53_partition_signoff.rst``)
+* R54 Top of the Make Signoff of 8bd6173 (``r54_top_signoff.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

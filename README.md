@@ -14,9 +14,9 @@ because its own logic is only the walker, the register port and block, the
 reset synchronizers and the scan threading, and nothing was added to reach the
 early estimate of 15,000.
 
-![Top with the four partitions merged, below M5](runs/r38_lewes_rpl_gds.png)
+![Top with the four partitions merged, below M5](runs/r54_lewes_rpl_gds.png)
 
-The picture shows the top's GDS of R38 with the partitions' layouts merged, drawn
+The picture shows the top's GDS of R54 with the partitions' layouts merged, drawn
 below M5: the four partitions in a row, each with its four replay-buffer banks
 and metadata store, the table column between `u_link1` and `u_link2`, the
 north strip of fabric port buffers and the south strip with the walker,
@@ -38,35 +38,16 @@ input, so the RTL writes their scan path and they head the top's chain 11.
 Both levels are full scan (Lewes-RPL Design Specification, sections 5 and
 5.2).
 
-Both levels of this revision's layout give **SIGNOFF PASS**, but the
-build is not one call from an empty `build/`:
-
-* A fresh clone of 5338cee (the full-scan mend) with `build/` empty ran
-  `make signoff NUM_THREADS=12` from 02:49 UTC on 2026-12-27. It built the
-  partition, whose sign-off gives **SIGNOFF PASS** (28 checks, R51), and
-  the top to its detailed routing and first ECO. The call was ended at
-  05:27 during the top's second ECO, by a signal meant for a trial build's
-  make of the same targets.
-* A second call in the same checkout ran the top's ECO stage again. Its
-  second ECO stopped twice with FLW-0172, as the first call's had once, on
-  a clock net that kept the tree builder's rule instead of the trunk
-  clearance rule (R52, section 3), and the call was ended during the third
-  attempt; b5c1fbf merges the two rules on such a net.
-* The top's ECO stage of b5c1fbf then ran on that checkout's routed top
-  (trial R52): its second ECO's second attempt routed clean (final
-  flow reading +22.5 ps setup at SS, +4.9 ps hold at FF, skew 64.9 ps),
-  and its sign-off run gives **SIGNOFF PASS** (29 checks, equiv, rtl,
-  crossings and structure among them). `make -k checks` did not run on
-  this build.
-
-On the earlier netlist (build of f00ddd2) the scan checks now fail on the
-two flops, which were off the chains; on this build every chain shifts,
-chain 11 through both flops (`checks/scan_shift.py` on the top's routed
-database before its ECO, R52 section 4).
-
-The targets table below gives the sign-off figures of R51 and R52, and
-the project checks of the build of f00ddd2 (R49, R50), whose top left the
-two flops off the chains.
+Both levels of this revision's layout give **SIGNOFF PASS** from one call
+of `make signoff NUM_THREADS=12` in a fresh clone of 8bd6173 with `build/`
+empty (08:44 to 12:07 UTC on 2026-12-27, exit status 0): the partition
+with 28 checks (R53) and the top with 29, levels among them (R54). The
+call's `make -k checks` passed every project check, the scan shift at both
+levels among them: all 15,959 storage cells of the top but the lockup
+latches are on its 12 chains, the two `core_down` flops at the head of
+chain 11. `make check-tests`, run afterwards on the same build, saw every
+broken input fail its check (R54, section 7). The commits after 8bd6173
+change documents and records only.
 
 Release 1.1 (5edec61, R37, R38) remains the last release, and `v1.1` its
 tag; this build is not tagged.
@@ -87,11 +68,13 @@ margins:
 | R44, make signoff of 4abf24c, recovery off | mended | 10.777 mW (0.0%) | fail: tree stage -9.9 and -3.5 ps |
 | R49, make signoff of f00ddd2, recovery off | mended | 10.833 mW (+0.5%) | held: 23.2 of 70, 19.8 of 55 and 10.4 of 30 ps consumed |
 | R51, make signoff of 5338cee, recovery off | mended | 10.752 mW (-0.2%) | not checked (`make checks` did not run on this build) |
+| R53, make signoff of 8bd6173, recovery off | mended | 10.833 mW (+0.5%) | held: 23.2 of 70, 19.8 of 55 and 6.6 of 30 ps consumed |
 
 On the mended RTL, whose partition has about 1,700 more synthesized cells,
 the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
--0.2%), and the 10% asked is not met. The top's own cells take 2.507 mW (R52), above release 1.1's
-2.469 mW. The guarded recovery (R46) has not run on the mended RTL.
+-0.2%, R53 +0.5%), and the 10% asked is not met. The top's own cells take
+2.517 mW (R54), above release 1.1's 2.469 mW. The guarded recovery (R46)
+has not run on the mended RTL.
 
 `signoff/pending` is empty.
 
@@ -99,42 +82,40 @@ the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
 
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their
-typical-only abstract views and are estimates. Rows that name R51 or R52
-come from this revision's layout (section Status). Rows that name R49 or
-R50 come from the project checks of the build of f00ddd2, whose top left
-the two `core_down` flops off the chains; they are not yet measured on
-this revision's layout.
+typical-only abstract views and are estimates. Every row comes from the
+one call of `make signoff NUM_THREADS=12` of 8bd6173 (section Status):
+its sign-off runs (R53, R54) and its `make -k checks` (R54, section 6).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R52](runs/r52_top_signoff.rst) | b5c1fbf on 5338cee's stages |
-| Partition setup and hold, sign-off | 0 ps or better | +19.5 ps (SS), +4.7 ps (FF) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top setup and hold, sign-off, func | 0 ps or better | +22.5 ps (SS), +5.0 ps (FF) | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
-| Top setup, sign-off, shift | 0 ps or better | +4,428.4 ps at SS | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 534.1 ps, 64.9 ps at SS; 357.3 ps, 67.4 ps at FF (flat setup +11.0 ps SS, hold +23.9 ps SS and +4.6 ps FF) | `make check-flat-timing` of R49 and R50 | f00ddd2 |
-| Port skew, partition | 45.5 ps | 33.4 ps at SS (`walk_evt_seq[4]`) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Clock slew at TT, register pins | 60 ps | 26.0 ps (partition), 19.5 ps (top) | [R51](runs/r51_partition_signoff.rst), [R52](runs/r52_top_signoff.rst) | 5338cee, b5c1fbf |
-| Slew, every pin | 320 ps | 301.2 ps at `wire1716/A` (partition), 318.6 ps at `_6694_/B` (top) | [R51](runs/r51_partition_signoff.rst), [R52](runs/r52_top_signoff.rst) | 5338cee, b5c1fbf |
-| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.38% | sign-off of R51 | 5338cee |
-| Static IR drop, top | 2% | VDD 0.86%, VSS 0.85% | sign-off of R52 | b5c1fbf |
-| Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.22% | `make check-ir` of R49 and R50 | f00ddd2 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R50](runs/r50_top_signoff.rst) | f00ddd2 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,647 | [R52](runs/r52_top_signoff.rst) | 5338cee |
-| SLVT share | at most 28% | 8.66% (partition), 4.59% (top), 8.39% (chip) | `make check-slvt` of R49 and R50 | f00ddd2 |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of R49) | f00ddd2 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of R49) | f00ddd2 |
-| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R52](runs/r52_top_signoff.rst) | 5338cee |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | R49, R50 | f00ddd2 |
-| Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 flops, R49); 12 top chains (15,959 storage cells, the two `core_down` flops at the head of chain 11) pass on the top's routed database before its ECO | `make check-scan-*` of R49; `checks/scan_shift.py` on R52's `8_route.odb` | f00ddd2, 5338cee |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.986 (placement), paths -6.3% to +4.5%; top C 1.033 and 1.017, paths -6.3% to +1.0% | `make check-rc-fit` of R49 and R50 | f00ddd2 |
-| Trunk R and C | 10% on R, 5% on C | met: R 0.960, C 0.972 of the extracted over 6 trunk nets | `make check-trunk` of R50 | f00ddd2 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.8 of 55, 10.4 of 30 ps consumed; top 66.4 of 70, 36.0 of 55, 4.8 of 105 ps | `make check-stage-margins` of R49 and R50 | f00ddd2 |
-| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.666 mW total, 10.752 mW own; the 10% is not met | [R51](runs/r51_partition_signoff.rst) | 5338cee |
-| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 171.849 mW total, 2.507 mW own; not met | [R52](runs/r52_top_signoff.rst) | b5c1fbf |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Partition setup and hold, sign-off | 0 ps or better | +10.5 ps (SS), +2.1 ps (FF) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Top setup and hold, sign-off, func | 0 ps or better | +33.1 ps (SS), +1.8 ps (FF) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Top setup, sign-off, shift | 0 ps or better | +4,445.2 ps at SS | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 535.4 ps, 77.5 ps at SS; 356.1 ps, 71.6 ps at FF (flat setup +8.9 ps SS, hold +15.0 ps SS and +1.8 ps FF) | `make check-flat-timing`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Port skew, partition | 45.5 ps | 30.8 ps at SS (`walk_evt_seq[7]`) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Clock slew at TT, register pins | 60 ps | 27.4 ps (partition), 19.6 ps (top) | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Slew, every pin | 320 ps | 302.3 ps at `_24869_/A` (partition), 311.4 ps at `_4614_/B2` (top) | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.38% | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.23% | `make check-ir`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,647 | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| SLVT share | at most 28% | 8.72% (partition), 3.54% (top), 8.39% (chip) | `make check-slvt`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of [R53](runs/r53_partition_signoff.rst)) | 8bd6173 |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of [R53](runs/r53_partition_signoff.rst)) | 8bd6173 |
+| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 of 3,695 storage cells); 12 top chains (15,959 of 15,959, the two `core_down` flops at the head of chain 11) | `make check-scan-*`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.986 (placement), paths -6.0% to +4.7%; top C 1.028 and 1.020, paths -8.7% to +0.4% | `make check-rc-fit`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Trunk R and C | 10% on R, 5% on C | met: R 0.975, C 0.989 of the extracted over 6 trunk nets | `make check-trunk`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.8 of 55, 6.6 of 30 ps consumed; top 54.7 of 70, 33.0 of 55, 16.2 of 105 ps | `make check-stage-margins`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.750 mW total, 10.833 mW own; the 10% is not met | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
+| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 172.195 mW total, 2.517 mW own; not met | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
 
 ## Layout of the repository
 
@@ -159,7 +140,7 @@ records' pictures, Python 3 with pytest, the Debian package `rumur` for
 `make model`, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the
 project's sign-off. Scan insertion is described to it by `[[inserted]]` at both
-levels, and its equiv and rtl checks pass at the top as at the partition (R38).
+levels, and its equiv and rtl checks pass at the top as at the partition (R54).
 The scan shift simulation (`make check-scan-lewes_rpl`) checks the chains that
 the sign-off command does not shift.
 
