@@ -43,8 +43,12 @@ set signal_max    $::tech(signal_max_$level)
 set pin_layer_h   $::tech(pin_layer_h_$level)
 set pin_layer_v   $::tech(pin_layer_v_$level)
 
-# The partition's abstract views, read by the top
+# The partition's abstract views, read by the top. The top's flow stages
+# read the partition's Liberty from PARTITION_LIB_DIR, the abstract with the
+# partition's own derate share added at its inputs (flow/boundary_lib.py);
+# every other reader takes the abstract itself.
 set abstract_dir  $build_root/rpl_link/abstract
+set partition_lib_dir [env_or PARTITION_LIB_DIR $abstract_dir]
 
 proc macro_lefs {} {
   global level abstract_dir
@@ -68,7 +72,7 @@ proc read_physical_views {} {
 # Placement stages time the slow corner only, since hold is repaired after
 # the clock tree
 proc read_libraries {{corner ss}} {
-  global level abstract_dir
+  global level partition_lib_dir
   # The kit's Liberty has timing groups on output pins of some cells
   suppress_message STA 1212
   foreach lib $::tech(libs_$corner) {
@@ -78,7 +82,7 @@ proc read_libraries {{corner ss}} {
     read_liberty $lib
   }
   if {$level eq "lewes_rpl"} {
-    read_liberty $abstract_dir/rpl_link_$corner.lib
+    read_liberty $partition_lib_dir/rpl_link_$corner.lib
   }
 }
 

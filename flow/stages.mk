@@ -12,8 +12,10 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 # Kit paths for the GDS stream
 -include $(TECH_DIR)/tech.mk
 
-# save_image needs a Qt platform even without a display
-STAGE_ENV = QT_QPA_PLATFORM=offscreen NUM_THREADS=$(NUM_THREADS) TECH_TCL=$(TECH_DIR)/tech.tcl BUILD_ROOT=$(BUILD)
+# save_image needs a Qt platform even without a display. The top's stages
+# time the partitions with the boundary view (below).
+STAGE_ENV = QT_QPA_PLATFORM=offscreen NUM_THREADS=$(NUM_THREADS) TECH_TCL=$(TECH_DIR)/tech.tcl BUILD_ROOT=$(BUILD) \
+            PARTITION_LIB_DIR=$(BOUNDARY)
 
 FLOW_COMMON = flow/common.tcl flow/endpoints.tcl flow/layer_rc.tcl flow/layer_rc_lewes_rpl.tcl $(TECH_DIR)/tech.tcl
 
@@ -22,6 +24,11 @@ FLOW_COMMON = flow/common.tcl flow/endpoints.tcl flow/layer_rc.tcl flow/layer_rc
 ABSTRACT       = $(BUILD)/rpl_link/abstract
 ABSTRACT_VIEWS = $(ABSTRACT)/rpl_link.lef $(ABSTRACT)/rpl_link_ss.lib $(ABSTRACT)/rpl_link_tt.lib \
                  $(ABSTRACT)/rpl_link_ff.lib
+
+# The abstract's Liberty with the partition's own derate share added to the
+# setup and hold arcs of each input, which the top's flow stages read
+BOUNDARY       = $(BUILD)/rpl_link/boundary
+BOUNDARY_VIEWS = $(foreach corner,ss tt ff,$(BOUNDARY)/rpl_link_$(corner).lib)
 
 HANDOFF       = $(BUILD)/rpl_link/handoff
 HANDOFF_VIEWS = $(HANDOFF)/final.v $(HANDOFF)/rpl_link.lef \
@@ -87,7 +94,7 @@ $(BUILD)/%/5_dplace.odb: $(BUILD)/%/4_gplace.odb flow/detail_place.tcl flow/gate
 
 # The top is floorplanned around the partition's abstract, threads its scan
 # chains and buffers its ports with scripts of its own
-$(BUILD)/lewes_rpl/1_floorplan.odb: $(ABSTRACT_VIEWS)
+$(BUILD)/lewes_rpl/1_floorplan.odb: $(ABSTRACT_VIEWS) $(BOUNDARY_VIEWS)
 $(BUILD)/lewes_rpl/4_gplace.odb: $(BUILD)/rpl_link/scan_chains.csv flow/scan_thread_top.tcl
 $(BUILD)/lewes_rpl/5_dplace.odb: flow/port_buffers_lewes_rpl.tcl
 $(BUILD)/rpl_link/scan_chains.csv: $(BUILD)/rpl_link/4_gplace.odb
@@ -173,6 +180,9 @@ $(HANDOFF)/rpl_link_%.sdc: constraints/rpl_link_%.sdc
 ABSTRACT_FROM ?= handoff
 
 ifeq ($(ABSTRACT_FROM),cts)
+BOUNDARY_INPUTS = $(BUILD)/rpl_link/6_cts.odb
+BOUNDARY_ENV    = BOUNDARY_DB=$(BUILD)/rpl_link/6_cts.odb BOUNDARY_SPEF=none MODEL_SDC=$(ABSTRACT)/rpl_link_model.sdc
+
 $(ABSTRACT)/rpl_link_%.lib: $(BUILD)/rpl_link/6_cts.odb constraints/rpl_link_func.sdc flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(BUILD)/rpl_link/logs
 	$(STAGE_ENV) LEVEL=rpl_link CORNER=$* ABSTRACT_SOURCE=6_cts $(OPENROAD) -no_init -exit flow/abstract.tcl \
@@ -180,17 +190,30 @@ $(ABSTRACT)/rpl_link_%.lib: $(BUILD)/rpl_link/6_cts.odb constraints/rpl_link_fun
 
 $(ABSTRACT)/rpl_link.lef: $(ABSTRACT)/rpl_link_ss.lib
 else
+BOUNDARY_INPUTS = $(BUILD)/rpl_link/final.odb $(BUILD)/rpl_link/final.spef
+BOUNDARY_ENV    =
+
 $(ABSTRACT)/%: $(HANDOFF)/%
 	@mkdir -p $(ABSTRACT)
 	cp $< $@
 endif
+
+# Each corner's shares come from a session of its own on the database that
+# the abstract was written from, with the same model SDC
+$(BOUNDARY)/rpl_link_%.lib: $(ABSTRACT)/rpl_link_%.lib $(BOUNDARY_INPUTS) flow/boundary_shares.tcl \
+                            flow/boundary_lib.py constraints/rpl_link_func.sdc $(FLOW_COMMON)
+	@mkdir -p $(BUILD)/rpl_link/logs $(BOUNDARY)
+	$(STAGE_ENV) LEVEL=rpl_link CORNER=$* $(BOUNDARY_ENV) SHARES_OUT=$(BOUNDARY)/rpl_link_$*.shares.csv \
+	  $(OPENROAD) -no_init -exit flow/boundary_shares.tcl > $(BUILD)/rpl_link/logs/boundary_$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/rpl_link/logs/boundary_$*.log; exit 1; }
+	$(PYTHON) flow/boundary_lib.py --lib $< --shares $(BOUNDARY)/rpl_link_$*.shares.csv --out $@
 
 # --------------------------------------------------------------------------
 # Top clock tree to GDS
 # --------------------------------------------------------------------------
 
 TOP_FLOW = flow/corners.tcl flow/late_leaves.tcl flow/clock_leaves.tcl flow/flat_clock.tcl flow/tech_lewes_rpl.tcl constraints/lewes_rpl_func.sdc \
-           $(ABSTRACT_VIEWS) $(FLOW_COMMON)
+           $(ABSTRACT_VIEWS) $(BOUNDARY_VIEWS) $(FLOW_COMMON)
 
 # From the tree on, the top reads its own set-up over the generated one. The
 # third argument gives further variables.

@@ -26,11 +26,11 @@ $(HANDOFF)/rpl_link.gds: $(BUILD)/rpl_link/final.gds
 # --------------------------------------------------------------------------
 
 # Each corner's Liberty comes from a session of its own, with the partitions
-# read as their Liberty of that corner
+# read as their abstract Liberty of that corner, as sign-off reads them
 $(TOP_HANDOFF)/lewes_rpl_%.lib: $(BUILD)/lewes_rpl/final.odb $(BUILD)/lewes_rpl/final.spef flow/handoff_lewes_rpl.tcl \
                                 constraints/lewes_rpl_func.sdc $(ABSTRACT_VIEWS) $(FLOW_COMMON)
 	@mkdir -p $(BUILD)/lewes_rpl/logs $(TOP_HANDOFF)
-	$(STAGE_ENV) LEVEL=lewes_rpl CORNER=$* $(OPENROAD) -no_init -exit flow/handoff_lewes_rpl.tcl \
+	$(STAGE_ENV) PARTITION_LIB_DIR=$(ABSTRACT) LEVEL=lewes_rpl CORNER=$* $(OPENROAD) -no_init -exit flow/handoff_lewes_rpl.tcl \
 	  > $(BUILD)/lewes_rpl/logs/handoff_$*.log 2>&1 || { tail -n 40 $(BUILD)/lewes_rpl/logs/handoff_$*.log; exit 1; }
 
 $(TOP_HANDOFF)/lewes_rpl.lef $(TOP_HANDOFF)/final.v: $(TOP_HANDOFF)/lewes_rpl_ss.lib
