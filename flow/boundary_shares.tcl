@@ -51,6 +51,14 @@ if {[llength $inputs] == 0} {
   utl::error FLW 180 "no data inputs found"
 }
 
+# Each input is launched at the clock's edge with no clock path, since the
+# top's registers launch it through a tree that the partition's does not
+# share, so the partition's whole capture latency takes its derate. The
+# SDC's port budgets count from the mean register's clock arrival, which
+# would add that register's derate and a reconvergence credit against the
+# capture, and leave the scan enable without a delay of its own.
+set_input_delay 0 -clock [get_clocks core_clk] $inputs
+
 # Worst slack from a pin to any endpoint inside the partition. Paths that end
 # at an output port are the model's combinational arcs, which are cell
 # delays at the top and take the top's derate there.
