@@ -235,15 +235,50 @@ gds-lewes_rpl: $(BUILD)/lewes_rpl/final.gds
 $(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl.tcl flow/trunk_rc.tcl flow/gate_clones.tcl $(TOP_FLOW)
 	$(call top_stage,flow/cts_lewes_rpl.tcl,6_cts)
 
-$(BUILD)/lewes_rpl/7_groute.odb: $(BUILD)/lewes_rpl/6_cts.odb flow/global_route.tcl $(TOP_FLOW)
-	$(call top_stage,flow/global_route.tcl,7_groute)
+# From global routing on, the top's stages read the partition's view
+# calibrated to flat timing on the top's own layout (flow/calibrate_boundary.py):
+# global and detailed routing on the tree's database with placement
+# estimates, the ECO stage and its extraction on the routed database with
+# its extraction. core_rst_n keeps the plain view, since its bound at the
+# partition pin is the top's share of a split bound, not the whole path.
+CALIBRATED_CTS   = $(BUILD)/lewes_rpl/calibrated_cts
+CALIBRATED_ROUTE = $(BUILD)/lewes_rpl/calibrated_route
+CALIBRATE        = flow/calibrate_boundary.py flow/calibrate_boundary.tcl flow/boundary_lib.py flow/estimate_spef.tcl \
+                   checks/netlist.tcl flow/trunk_rc.tcl constraints/lewes_rpl_func.sdc constraints/rpl_link_func.sdc \
+                   $(ABSTRACT_VIEWS) $(HANDOFF_VIEWS)
+CALIBRATE_ARGS   = --partition-netlist $(HANDOFF)/final.v --partition-spef '$(HANDOFF)/rpl_link_{corner}.spef' \
+                   --view-dir $(ABSTRACT) --tech $(TECH_DIR)/tech.tcl --exclude core_rst_n
 
-$(BUILD)/lewes_rpl/8_route.odb: $(BUILD)/lewes_rpl/7_groute.odb flow/detail_route.tcl $(TOP_FLOW)
-	$(call top_stage,flow/detail_route.tcl,8_route)
+$(CALIBRATED_CTS)/rpl_link_ss.lib $(CALIBRATED_CTS)/rpl_link_ff.lib &: $(BUILD)/lewes_rpl/6_cts.odb $(CALIBRATE)
+	@mkdir -p $(BUILD)/lewes_rpl/logs
+	BUILD_ROOT=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PYTHON) flow/calibrate_boundary.py \
+	  --top-odb $(BUILD)/lewes_rpl/6_cts.odb --top-spef estimate $(CALIBRATE_ARGS) --out $(CALIBRATED_CTS) \
+	  > $(BUILD)/lewes_rpl/logs/calibrate_cts.log 2>&1 || { tail -n 20 $(BUILD)/lewes_rpl/logs/calibrate_cts.log; exit 1; }
+	@tail -n 2 $(BUILD)/lewes_rpl/logs/calibrate_cts.log
+
+$(CALIBRATED_ROUTE)/rpl_link_ss.lib $(CALIBRATED_ROUTE)/rpl_link_ff.lib &: $(BUILD)/lewes_rpl/8_route.odb \
+                                                                          $(BUILD)/lewes_rpl/8_route.spef $(CALIBRATE)
+	@mkdir -p $(BUILD)/lewes_rpl/logs
+	BUILD_ROOT=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PYTHON) flow/calibrate_boundary.py \
+	  --top-odb $(BUILD)/lewes_rpl/8_route.odb --top-spef $(BUILD)/lewes_rpl/8_route.spef $(CALIBRATE_ARGS) \
+	  --out $(CALIBRATED_ROUTE) > $(BUILD)/lewes_rpl/logs/calibrate_route.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/lewes_rpl/logs/calibrate_route.log; exit 1; }
+	@tail -n 2 $(BUILD)/lewes_rpl/logs/calibrate_route.log
+
+CALIBRATED_8_route = $(CALIBRATED_CTS)
+CALIBRATED_final   = $(CALIBRATED_ROUTE)
+
+$(BUILD)/lewes_rpl/7_groute.odb: $(BUILD)/lewes_rpl/6_cts.odb flow/global_route.tcl $(TOP_FLOW) \
+                                 $(CALIBRATED_CTS)/rpl_link_ss.lib
+	$(call top_stage,flow/global_route.tcl,7_groute,PARTITION_LIB_DIR=$(CALIBRATED_CTS))
+
+$(BUILD)/lewes_rpl/8_route.odb: $(BUILD)/lewes_rpl/7_groute.odb flow/detail_route.tcl $(TOP_FLOW) \
+                                $(CALIBRATED_CTS)/rpl_link_ss.lib
+	$(call top_stage,flow/detail_route.tcl,8_route,PARTITION_LIB_DIR=$(CALIBRATED_CTS))
 
 $(BUILD)/lewes_rpl/8_route.spef $(BUILD)/lewes_rpl/final.spef: $(BUILD)/lewes_rpl/%.spef: $(BUILD)/lewes_rpl/%.odb \
                                                                 flow/extract.tcl $(TOP_FLOW)
-	$(call top_stage,flow/extract.tcl,extract_$*,STAGE=$*)
+	$(call top_stage,flow/extract.tcl,extract_$*,STAGE=$* PARTITION_LIB_DIR=$(CALIBRATED_$*))
 
 # The partition's ECO script serves the top unchanged: it repairs on the
 # extracted parasitics and reroutes only the nets that changed. The top's
@@ -254,14 +289,15 @@ $(BUILD)/lewes_rpl/8_route.spef $(BUILD)/lewes_rpl/final.spef: $(BUILD)/lewes_rp
 # close to the trunk (FLW-0172). A failed second ECO removes the first
 # one's database, so that the stage is run again whole.
 $(BUILD)/lewes_rpl/final.odb: $(BUILD)/lewes_rpl/8_route.odb $(BUILD)/lewes_rpl/8_route.spef \
-                              flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl flow/eco_route.tcl $(TOP_FLOW)
-	$(call eco_attempts,lewes_rpl,$(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl \
-	  TECH_TCL=flow/tech_lewes_rpl.tcl $(OPENROAD) -no_init -exit flow/eco_rpl_link.tcl)
+                              flow/eco_rpl_link.tcl flow/eco_lewes_rpl.tcl flow/eco_route.tcl $(TOP_FLOW) \
+                              $(CALIBRATED_ROUTE)/rpl_link_ss.lib
+	$(call eco_attempts,lewes_rpl,$(STAGE_ENV) PARTITION_LIB_DIR=$(CALIBRATED_ROUTE) LEVEL=lewes_rpl \
+	  TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl $(OPENROAD) -no_init -exit flow/eco_rpl_link.tcl)
 	@rm -f $(BUILD)/lewes_rpl/9_eco_fix.access_nets
 	@for attempt in 1 2 3 4; do \
 	  echo "second ECO of lewes_rpl, attempt $$attempt"; \
-	  $(STAGE_ENV) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl TECH_TCL=flow/tech_lewes_rpl.tcl \
-	    $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 && exit 0; \
+	  $(STAGE_ENV) PARTITION_LIB_DIR=$(CALIBRATED_ROUTE) LEVEL=lewes_rpl TECH_BASE=$(TECH_DIR)/tech.tcl \
+	    TECH_TCL=flow/tech_lewes_rpl.tcl $(OPENROAD) -no_init -exit flow/eco_lewes_rpl.tcl > $(BUILD)/lewes_rpl/logs/9_eco_fix.log 2>&1 && exit 0; \
 	  grep -q "FLW-0139\|FLW-0172" $(BUILD)/lewes_rpl/logs/9_eco_fix.log || break; \
 	  cp $(BUILD)/lewes_rpl/logs/9_eco_fix.log $(BUILD)/lewes_rpl/logs/9_eco_fix.attempt$$attempt.log; \
 	done; \
