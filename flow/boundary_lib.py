@@ -51,12 +51,18 @@ def read_shares(path):
     return shares
 
 
-def shift_numbers(text, amount):
-    """Adds amount to every number between the quotes of a values() line."""
-    def quoted(match):
-        inner = NUMBER.sub(lambda number: f"{float(number.group(0)) + amount:.5f}", match.group(1))
-        return f'"{inner}"'
-    return re.sub(r'"([^"]*)"', quoted, text)
+def shift_numbers(text, amount, quoted):
+    """Adds amount to every number inside the quotes of a values() line. A
+    quoted row may run over several lines, so the quote state comes in and
+    goes out; the new line and the state after it are returned."""
+    parts = text.split('"')
+    for index in range(len(parts)):
+        inside = quoted if index % 2 == 0 else not quoted
+        if inside:
+            parts[index] = NUMBER.sub(lambda number: f"{float(number.group(0)) + amount:.5f}", parts[index])
+    if (len(parts) - 1) % 2 == 1:
+        quoted = not quoted
+    return '"'.join(parts), quoted
 
 
 def apply(lines, shares):
@@ -71,6 +77,7 @@ def apply(lines, shares):
     timing_depth = None
     timing_type = None
     in_values = False
+    quoted = False
     shift = 0.0
     shifted = {}
     missing = set()
@@ -95,10 +102,16 @@ def apply(lines, shares):
         elif timing_depth is not None and TABLE.match(line):
             shift = 0.0
         if VALUES.match(line) and timing_depth is not None:
-            in_values = True
+            in_values, quoted = True, False
         if in_values:
-            line = shift_numbers(line, shift) if shift else line
-            if ")" in line.split('"')[-1]:
+            head = ""
+            if not quoted and VALUES.match(line):
+                # The table's name ends at its parenthesis
+                cut = line.index("(") + 1
+                head, line = line[:cut], line[cut:]
+            line, quoted = shift_numbers(line, shift, quoted)
+            line = head + line
+            if not quoted and ")" in line.split('"')[-1]:
                 in_values = False
         out.append(line)
 

@@ -148,7 +148,7 @@ the sign-off command does not shift.
 
 The test command is `bash .ci/run`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the reference model's tests,
-the partition's flow through global placement with `signoff run --early` on it,
+the tests of the boundary views (`tests/test_boundary_views.py`), the partition's flow through global placement with `signoff run --early` on it,
 the top's synthesis with `signoff run --early`, the top placed on an early
 abstract of the partition, and the floorplan check of both levels.
 
