@@ -10,6 +10,7 @@ read the result; sign-off and the views check read the view unchanged."""
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -49,6 +50,15 @@ def read_shares(path):
                 raise Fault(f"{path}: {row['port']} gains {-value:.1f} ps of {side} from the derates")
         shares[row["port"]] = (max(setup, 0.0), max(hold, 0.0))
     return shares
+
+
+def select(shares, patterns):
+    """Keeps the shares of the inputs that match a pattern and sets the rest
+    to 0, so that their arcs stay as the view has them."""
+    if not any(fnmatch.fnmatchcase(name, pattern) for name in shares for pattern in patterns):
+        raise Fault(f"no input matches {' '.join(patterns)}")
+    return {name: value if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) else (0.0, 0.0)
+            for name, value in shares.items()}
 
 
 def shift_numbers(text, amount, quoted):
@@ -132,10 +142,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True, help="the partition's Liberty view")
     parser.add_argument("--shares", required=True, help="shares of flow/boundary_shares.tcl")
+    parser.add_argument("--inputs", nargs="+", default=["*"], help="inputs that take their share (glob patterns)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        shares = read_shares(args.shares)
+        shares = select(read_shares(args.shares), args.inputs)
         lines = Path(args.lib).read_text().splitlines(keepends=True)
         out, shifted = apply(lines, shares)
         if not shifted:
@@ -148,7 +159,8 @@ def main():
     Path(args.out).write_text(header + "".join(out))
     largest_setup = max(shares[pin][0] for pin in shifted)
     largest_hold = max(shares[pin][1] for pin in shifted)
-    print(f"boundary_lib: {len(shifted)} inputs, largest share {largest_setup:.1f} ps setup, "
+    taken = sum(1 for pin in shifted if shares[pin] != (0.0, 0.0))
+    print(f"boundary_lib: {len(shifted)} inputs, {taken} with a share, largest share {largest_setup:.1f} ps setup, "
           f"{largest_hold:.1f} ps hold, written to {args.out}")
 
 

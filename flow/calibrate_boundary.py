@@ -23,7 +23,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
-from boundary_lib import Fault, apply  # noqa: E402
+from boundary_lib import Fault, apply, select  # noqa: E402
 
 TIMEOUT_S = 3600
 
@@ -90,7 +90,7 @@ def main():
     parser.add_argument("--view-dir", required=True, help="the partition's Liberty views, rpl_link_CORNER.lib")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--tech", default="build/tech/tech.tcl")
-    parser.add_argument("--exclude", nargs="*", default=[], help="inputs that keep the view's arcs")
+    parser.add_argument("--inputs", nargs="+", default=["*"], help="inputs that take their difference (glob patterns)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -137,18 +137,16 @@ def main():
                 text = run(["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "flow" / "calibrate_boundary.tcl")],
                            log, dict(common, FORM=form))
                 found[form] = slacks(text, log)
-            shares = deltas(found["view"], found["flat"])
-            for name in args.exclude:
-                if name not in shares:
-                    raise Fault(f"excluded input {name} is not an input of the view")
-                shares[name] = (0.0, 0.0)
+            measured = deltas(found["view"], found["flat"])
+            shares = select(measured, args.inputs)
 
             table = out / f"rpl_link_{corner}.shares.csv"
             with open(table, "w", newline="") as stream:
                 writer = csv.writer(stream)
-                writer.writerow(["port", "setup_share_ps", "hold_share_ps"])
-                for name in sorted(shares):
-                    writer.writerow([name, f"{shares[name][0]:.3f}", f"{shares[name][1]:.3f}"])
+                writer.writerow(["port", "setup_share_ps", "hold_share_ps", "taken"])
+                for name in sorted(measured):
+                    writer.writerow([name, f"{measured[name][0]:.3f}", f"{measured[name][1]:.3f}",
+                                     "yes" if shares[name] == measured[name] and shares[name] != (0.0, 0.0) else "no"])
 
             lines = view_lib.read_text().splitlines(keepends=True)
             calibrated, shifted = apply(lines, shares)

@@ -26,7 +26,13 @@ ABSTRACT_VIEWS = $(ABSTRACT)/rpl_link.lef $(ABSTRACT)/rpl_link_ss.lib $(ABSTRACT
                  $(ABSTRACT)/rpl_link_ff.lib
 
 # The abstract's Liberty with the partition's own derate share added to the
-# setup and hold arcs of each input, which the top's flow stages read
+# setup and hold arcs of each input that the top drives from its registers,
+# which the top's flow stages read. The other inputs keep the abstract's
+# arcs: the fabric, adapter and test inputs reach the partition through the
+# top's port buffer beside the pin, which no repair at the top shortens,
+# under the specification's port budgets; core_rst_n's bound at the pin is
+# the top's share of a split bound. The flat timing check judges them.
+BOUNDARY_PINS  = 'walk_rsp_*' 'cfg_*'
 BOUNDARY       = $(BUILD)/rpl_link/boundary
 BOUNDARY_VIEWS = $(foreach corner,ss tt ff,$(BOUNDARY)/rpl_link_$(corner).lib)
 
@@ -206,7 +212,8 @@ $(BOUNDARY)/rpl_link_%.lib: $(ABSTRACT)/rpl_link_%.lib $(BOUNDARY_INPUTS) flow/b
 	$(STAGE_ENV) LEVEL=rpl_link CORNER=$* $(BOUNDARY_ENV) SHARES_OUT=$(BOUNDARY)/rpl_link_$*.shares.csv \
 	  $(OPENROAD) -no_init -exit flow/boundary_shares.tcl > $(BUILD)/rpl_link/logs/boundary_$*.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/rpl_link/logs/boundary_$*.log; exit 1; }
-	$(PYTHON) flow/boundary_lib.py --lib $< --shares $(BOUNDARY)/rpl_link_$*.shares.csv --out $@
+	$(PYTHON) flow/boundary_lib.py --lib $< --shares $(BOUNDARY)/rpl_link_$*.shares.csv --inputs $(BOUNDARY_PINS) \
+	  --out $@
 
 # --------------------------------------------------------------------------
 # Top clock tree to GDS
@@ -239,15 +246,15 @@ $(BUILD)/lewes_rpl/6_cts.odb: $(BUILD)/lewes_rpl/5_dplace.odb flow/cts_lewes_rpl
 # calibrated to flat timing on the top's own layout (flow/calibrate_boundary.py):
 # global and detailed routing on the tree's database with placement
 # estimates, the ECO stage and its extraction on the routed database with
-# its extraction. core_rst_n keeps the plain view, since its bound at the
-# partition pin is the top's share of a split bound, not the whole path.
+# its extraction. Both the shares and the calibration are taken on the
+# inputs that the top drives from its own registers (BOUNDARY_PINS).
 CALIBRATED_CTS   = $(BUILD)/lewes_rpl/calibrated_cts
 CALIBRATED_ROUTE = $(BUILD)/lewes_rpl/calibrated_route
 CALIBRATE        = flow/calibrate_boundary.py flow/calibrate_boundary.tcl flow/boundary_lib.py flow/estimate_spef.tcl \
                    checks/netlist.tcl flow/trunk_rc.tcl constraints/lewes_rpl_func.sdc constraints/rpl_link_func.sdc \
                    $(ABSTRACT_VIEWS) $(HANDOFF_VIEWS)
 CALIBRATE_ARGS   = --partition-netlist $(HANDOFF)/final.v --partition-spef '$(HANDOFF)/rpl_link_{corner}.spef' \
-                   --view-dir $(ABSTRACT) --tech $(TECH_DIR)/tech.tcl --exclude core_rst_n
+                   --view-dir $(ABSTRACT) --tech $(TECH_DIR)/tech.tcl --inputs $(BOUNDARY_PINS)
 
 $(CALIBRATED_CTS)/rpl_link_ss.lib $(CALIBRATED_CTS)/rpl_link_ff.lib &: $(BUILD)/lewes_rpl/6_cts.odb $(CALIBRATE)
 	@mkdir -p $(BUILD)/lewes_rpl/logs

@@ -12,7 +12,7 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from boundary_lib import Fault, apply, read_shares  # noqa: E402
+from boundary_lib import Fault, apply, read_shares, select  # noqa: E402
 from calibrate_boundary import deltas  # noqa: E402
 
 VIEW = """library (rpl_link_ss) {
@@ -153,3 +153,14 @@ def test_calibration_takes_largest_copy_and_never_below_zero():
 def test_calibration_fails_on_input_missing_flat():
     with pytest.raises(Fault, match="not found flat"):
         deltas({("u_link0", "d[0]"): (50.0, 20.0)}, {})
+
+
+def test_selection_keeps_matching_inputs_only():
+    shares = {"walk_rsp_valid": (20.0, 5.0), "fab_flit[3]": (24.0, 13.0), "cfg_tick[1]": (11.0, 2.0)}
+    assert select(shares, ["walk_rsp_*", "cfg_*"]) == {
+        "walk_rsp_valid": (20.0, 5.0), "fab_flit[3]": (0.0, 0.0), "cfg_tick[1]": (11.0, 2.0)}
+
+
+def test_selection_matching_nothing_fails():
+    with pytest.raises(Fault, match="no input matches"):
+        select({"fab_flit[3]": (24.0, 13.0)}, ["walk_rsp_*"])
