@@ -557,11 +557,58 @@ The Liberty carries no derates. ``write_timing_model`` sets the SDC's
 derates, port delays and loads aside, and its arcs are the level's
 underated timing. The next level's own derate applies to the clock-to-output
 arcs, which are cell delays there, but not to the setup and hold arcs, which
-are timing checks. A hold check at a partition input against the Liberty
-therefore lacks the partition's own 5% OCV. On R06 that share is 7.5 to
-11.1 ps at FF and 11.8 to 17.1 ps at SS on every input, so the top's hold
-against the model is optimistic by that much, and the flat timing check
-(section 6) holds the boundary.
+are timing checks. A setup or hold check at a partition input against the
+Liberty therefore lacks the partition's own 5% OCV on the part inside the
+partition: the data path from the pin and the capturing register's clock
+path below the partition's clock pin. The top's sign-off against the model
+is optimistic by that share, and the flat timing check (section 6) holds
+the boundary.
+
+The top's flow closes the paths into the partitions against the flat reading
+where the top can repair them, on the inputs that it drives from its own
+registers (``walk_rsp_*`` and ``cfg_*``, ``BOUNDARY_PINS`` in
+``flow/stages.mk``).
+
+* Floorplan to the clock tree read the abstract with each such input's
+  derate share added (``build/rpl_link/boundary``).
+  ``flow/boundary_shares.tcl`` measures, at each corner on the database and
+  parasitics that the abstract was written from, each input's worst slack
+  to an endpoint inside the partition with the partition's derates and
+  without them, the input launched at ``core_clk``'s edge with no clock
+  path, and ``flow/boundary_lib.py`` adds the setup difference to the
+  input's setup and recovery arcs and the hold difference to its hold and
+  removal arcs.
+* Global routing to the ECO read the abstract calibrated to flat timing on
+  the top's own layout (``build/lewes_rpl/calibrated_cts`` and
+  ``calibrated_route``). ``flow/calibrate_boundary.py`` times the top at SS
+  and FF twice on one netlist and parasitics, flat as this check loads it
+  (``flow/calibrate_boundary.tcl``) and with the partition's view, and adds
+  each input's difference of slack, view less flat, the largest over the
+  four copies and never below 0. Global and detailed routing take it from
+  the tree's database with placement estimates (``flow/estimate_spef.tcl``),
+  the ECO stage and its extraction from the routed database and its
+  extraction.
+
+The fabric, adapter, test and reset inputs keep the abstract's arcs. Their
+path at the top is the port buffer beside the partition pin, which no
+repair shortens, under the specification's port budgets, and the flat
+check counts those budgets from the mean register arrival of the whole
+chip, which lies earlier than the top's own, so that a calibration there
+measures the two references more than the layout. ``core_rst_n``'s bound at
+the pin is the top's share of a split bound (Lewes-RPL Constraints,
+section 4.1). ``boundary_lib.py`` fails on an arc of an input without a
+measured share, on a share below -0.5 ps and on an input selection that
+matches nothing (``tests/test_boundary_views.py``, run in CI). Sign-off,
+this check, the R and C fit and the top's own model read the abstract
+unchanged.
+
+On the routed top of the four-thread build of 1164a4e (R55), before its
+ECO, the view gives ``u_link3/walk_rsp_valid`` +13.0 ps at SS and flat
+timing -24.6 ps. Of the 37.6 ps, about 20 ps is the partition's own
+derate, 13 ps the slew of 63 ps that the top's wire delivers to the pin
+(on the first buffer inside), and the rest lies in the capture clock below
+the partition pin, which reaches the register earlier in the flat reading
+than in the partition's own timing; that part was not traced further.
 
 Two faults of ``write_timing_model`` in the installed OpenROAD are worked
 around in the view scripts.
@@ -610,6 +657,11 @@ copies, not through make, and the LEF and SDC parts were not run again.
 12. Open items
 ==============
 
+* The top's flow reads the partition's view with boundary shares and a
+  calibration to flat timing (section 11). Its four-thread build (R56) had
+  not finished its top sign-off and checks when recorded; a 12-thread top
+  on that partition passes flat timing (R57). No build of the present flow
+  has yet run as one call of ``make signoff`` from an empty ``build/``.
 * The latest build is one call of ``make signoff NUM_THREADS=12`` in a
   fresh clone of 8bd6173 with ``build/`` empty (R53, R54): SIGNOFF PASS at
   both levels and every check of ``make -k checks``. It is not tagged, and

@@ -183,9 +183,13 @@ reads the views back (Lewes-RPL Project Checks, section 11). The top's
 model agrees with its own timing within 1 ps at every corner. The
 partition's clock-to-output arcs lie up to 18.6 ps above its own timing at SS
 until its model is written without ``set_load``. The models carry no
-derates, so a hold check at a partition input against its model lacks the
-partition's own OCV (up to 11.1 ps at FF), and the netlist with its SPEF
-should be used for sign-off timing.
+derates, so a setup or hold check at a partition input against its model
+lacks the partition's own OCV on the path inside it, and the netlist with
+its SPEF should be used for sign-off timing. The top's flow stages read the
+partition's model with that share, and from global routing on its
+difference to flat timing, added to the setup and hold arcs of the inputs
+that the top drives from its registers (Lewes-RPL Project Checks,
+section 11).
 
 9. Estimates
 ============

@@ -26,7 +26,10 @@ Specification.
 
 The design is built in two levels, each with its own sign-off configuration. The
 partition is hardened first, and the top uses its abstract and per-corner
-Liberty views.
+Liberty views. The top's flow stages read the Liberty with the partition's own
+derate share, and from global routing on its difference to flat timing, added
+at the inputs that the top drives from its registers (Lewes-RPL Project
+Checks, section 11).
 
 The levels are listed below. Cells are synthesized cells, and the ceiling is
 the limit of the level's sign-off configuration.

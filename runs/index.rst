@@ -71,6 +71,11 @@ R51 rpl_link  5338cee GDS, sign-off PASS +19.5    0.0       +4.7      0        0
 R52 lewes_rpl b5c1fbf GDS, sign-off PASS +22.5    0.0       +5.0      0        0     74,862
 R53 rpl_link  8bd6173 GDS, sign-off PASS +10.5    0.0       +2.1      0        0     10,901
 R54 lewes_rpl 8bd6173 GDS, sign-off PASS +33.1    0.0       +1.8      0        0     74,865
+R55 rpl_link  1164a4e GDS, sign-off PASS +10.8    0.0       +3.5      0        0     10,901
+R55 lewes_rpl 1164a4e ECO (stopped)      +13.0    0.0       +0.6      0        .     .
+R56 rpl_link  a01e3c8 GDS, sign-off PASS +17.8    0.0       +2.3      0        0     .
+R56 lewes_rpl 3002bcc second ECO         +10.5    0.0       +2.3      0        .     .
+R57 lewes_rpl 3002bcc GDS, flat PASS     +12.2    0.0       +3.3      0        .     .
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -145,6 +150,9 @@ second call at f00ddd2 in the same checkout, which ran the partition's ECO
 on and the whole top; their areas are those of the routed stage.
 R53 and R54 come from one call of ``make signoff`` in a fresh checkout of
 8bd6173 with ``build/`` empty; their areas are those of the routed stage.
+R55's and R56's top rows are the flow's readings at the last stage reached
+(R56's in the calibrated view); R57's WNS and hold are the flow's final
+reading, and flat timing reads +12.2 ps at SS and +3.3 ps at FF.
 
 2. Records
 ==========
@@ -202,4 +210,7 @@ R53 and R54 come from one call of ``make signoff`` in a fresh checkout of
 * R52 Top of the Make Signoff of 5338cee, ECO Stage Finished at b5c1fbf (``r52_top_signoff.rst``)
 * R53 Partition of the Make Signoff of 8bd6173 (``r53_partition_signoff.rst``)
 * R54 Top of the Make Signoff of 8bd6173 (``r54_top_signoff.rst``)
+* R55 Make Signoff of 1164a4e at Four Threads, Stopped in the Top's ECO (``r55_four_thread_build.rst``)
+* R56 Four-Thread Build of the Calibrated Flow, Partition of a01e3c8 and Top (``r56_four_thread_fix_build.rst``)
+* R57 Top Trial of 3002bcc at 12 Threads on R56's Partition (``r57_top_trial_twelve_threads.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

@@ -49,6 +49,18 @@ chain 11. `make check-tests`, run afterwards on the same build, saw every
 broken input fail its check (R54, section 7). The commits after 8bd6173
 change documents and records only.
 
+At the default four threads, `make signoff` of 1164a4e ended with flat
+timing at SS 15.1 ps short at `u_link3/u_resend.g_control[15].replay_q`
+(R55 reads -24.6 ps there before the ECO): the partition's Liberty view
+leaves out the partition's own derate, the slew that the top delivers and
+the capture clock below the pin. The top's flow now reads the view with
+each register-driven input's derate share and, from global routing on, its
+difference to flat timing (Lewes-RPL Project Checks, section 11). A top
+trial of 3002bcc at 12 threads on a four-thread partition passes flat
+timing (+12.2 ps SS, +3.3 ps FF, R57); the four-thread build of 3002bcc
+(R56) had not reached its top sign-off and checks when recorded, and the
+figures below still come from the build of 8bd6173 with the earlier flow.
+
 Release 1.1 (5edec61, R37, R38) remains the last release, and `v1.1` its
 tag; this build is not tagged.
 
