@@ -609,6 +609,9 @@ derate, 13 ps the slew of 63 ps that the top's wire delivers to the pin
 (on the first buffer inside), and the rest lies in the capture clock below
 the partition pin, which reaches the register earlier in the flat reading
 than in the partition's own timing; that part was not traced further.
+With the calibrated view, the four-thread call of ``make signoff`` of
+75e49ab reads flat setup +14.5 ps at SS and hold +3.4 ps at FF
+(R59, section 5).
 
 Two faults of ``write_timing_model`` in the installed OpenROAD are worked
 around in the view scripts.
@@ -658,38 +661,43 @@ copies, not through make, and the LEF and SDC parts were not run again.
 ==============
 
 * The top's flow reads the partition's view with boundary shares and a
-  calibration to flat timing (section 11). Its four-thread build (R56) had
-  not finished its top sign-off and checks when recorded; a 12-thread top
-  on that partition passes flat timing (R57). No build of the present flow
-  has yet run as one call of ``make signoff`` from an empty ``build/``.
-* The latest build is one call of ``make signoff NUM_THREADS=12`` in a
-  fresh clone of 8bd6173 with ``build/`` empty (R53, R54): SIGNOFF PASS at
-  both levels and every check of ``make -k checks``. It is not tagged, and
-  release 1.1 (5edec61) remains the last release.
-* The flow's figures repeat at a fixed thread count only through the
-  tree stage: at 12 threads on the same inputs, R51's partition global
-  routing differs from R49's by four vias and its later stages part, while
-  R53 repeats R49 through the global-route stage (R53, section 2).
+  calibration to flat timing (section 11). The calibration measures each
+  input's difference and does not explain it: the part that comes from
+  the capture clock below the partition's pin was not traced.
+* The latest build is one call of ``make signoff`` at the default four
+  threads in a fresh clone of 75e49ab with ``build/`` empty (R58, R59):
+  SIGNOFF PASS at both levels and every check of ``make -k checks``,
+  flat timing among them. It is not tagged, and release 1.1 (5edec61)
+  remains the last release.
+* The partition's figures repeat at a fixed thread count only through the
+  tree stage. With the same tree readings and stage scripts at four
+  threads, its global routing's second routing read -7.5 ps (R55),
+  +10.4 ps (R56) and -13.7 ps (R58), and R58's first routing read 0.1 ps
+  above the other two; at 12 threads R51 parted from R49 by four vias
+  there, while R53 repeated R49. On one partition the top repeats byte
+  for byte through detailed routing at four and 12 threads (R56,
+  section 4).
 * Clock nets in the partition's global routing: the flow routes clock
   nets first and routes the repaired netlist again when a repair detours
-  one (2dd38e0, R48). In R53, as in R49, four clock nets were detoured
-  after the repairs and none at the stage's end; port skew reads 30.8 ps
-  at sign-off. The
-  router's choice of nets to rip up was not read.
+  one (2dd38e0, R48). In R58 one clock net was detoured after the
+  repairs (four in R49 and R53) and none at the stage's end; port skew
+  reads 35.2 ps at sign-off. The router's choice of nets to rip up was
+  not read.
 * At the partition's inputs sign-off read hold 0.93 ps below the flow in
   R49 (``fab_flit[21]``), and 2.3 ps above it in R51 (``fab_flit[11]``:
-  +2.4 ps in the flow, +4.7 ps at sign-off). In R53 the worst hold path at
-  FF is ``scan_in[7]`` to ``nak_map[78]`` (+2.1 ps at sign-off, +2.0 ps
-  worst in the flow). The ECO mends hold to 2 ps (f00ddd2). Where the difference comes from was not found.
-* Power: the mended RTL's partition takes 10.833 mW in its own cells
-  (R53), 0.5% above release 1.1's 10.778 mW, against the 10% saving asked,
-  and the top's own cells 2.517 mW (R54) against 2.469 mW. Placed cells
-  (34,234 against 31,470) are above release 1.1's. The power recovery
+  +2.4 ps in the flow, +4.7 ps at sign-off). In R58 the worst hold path at
+  FF is ``scan_in[3]`` to ``in_flit[159]`` (+2.9 ps at sign-off, +2.0 ps
+  worst in the flow). The ECO mends hold to 2 ps (f00ddd2). Where the
+  difference comes from was not found.
+* Power: the mended RTL's partition takes 10.865 mW in its own cells
+  (R58), 0.8% above release 1.1's 10.778 mW, against the 10% saving asked,
+  and the top's own cells 2.527 mW (R59) against 2.469 mW. Placed cells
+  (34,374 against 31,470) are above release 1.1's. The power recovery
   under a raised setup uncertainty held every stage margin on release
   1.1's RTL and saved 12.4% there (R46); it is off by default and has not
   run on the mended RTL.
-* Mutants: in R53 the partition catches 30 of 30 and 19 of 20 in control
-  logic, and in R54 the top 29 of 30 and 19 of 20. The survivors are 107
+* Mutants: in R58 the partition catches 30 of 30 and 19 of 20 in control
+  logic, and in R59 the top 29 of 30 and 19 of 20. The survivors are 107
   (partition, control), 17 and 103 (top); none changes an output that
   the design can reach (Lewes-RPL Test Plan, section 7). The proof for
   103 was made in a harness outside the project.
@@ -718,7 +726,11 @@ copies, not through make, and the LEF and SDC parts were not run again.
   builder's rule, beside the trunk in three attempts running; from
   b5c1fbf such a net takes the two rules merged (R52, section 3). In R54
   the first attempt again stopped on such a net, not yet listed, and the
-  second routed clean with the merged rule (R54, section 3).
+  second routed clean with the merged rule (R54, section 3). The ECO's
+  router works over the whole die at every call: at four threads the
+  first ECO's 18 nets took 65 minutes in R56, and in R59 the first ECO's
+  14 nets took 41 minutes and the second ECO's 3 nets 50 minutes. A
+  router confined to the changed nets' region was not tried.
 * The partition's global routing: M6 held back by a tenth cured the tree's
   detour round the metadata SRAM (R27, R28). The tree buffer still stands
   west of that SRAM with most of its sinks east; moving such buffers to

@@ -74,8 +74,10 @@ R54 lewes_rpl 8bd6173 GDS, sign-off PASS +33.1    0.0       +1.8      0        0
 R55 rpl_link  1164a4e GDS, sign-off PASS +10.8    0.0       +3.5      0        0     10,901
 R55 lewes_rpl 1164a4e ECO (stopped)      +13.0    0.0       +0.6      0        .     .
 R56 rpl_link  a01e3c8 GDS, sign-off PASS +17.8    0.0       +2.3      0        0     .
-R56 lewes_rpl 3002bcc second ECO         +10.5    0.0       +2.3      0        .     .
+R56 lewes_rpl 3002bcc GDS, sign-off PASS +12.2    0.0       +3.3      0        0     .
 R57 lewes_rpl 3002bcc GDS, flat PASS     +12.2    0.0       +3.3      0        .     .
+R58 rpl_link  75e49ab GDS, sign-off PASS +20.6    0.0       +2.9      0        0     10,911
+R59 lewes_rpl 75e49ab GDS, sign-off PASS +22.2    0.0       +3.4      0        0     74,863
 === ========= ======= ================== ======== ========= ========= ======== ===== ============
 
 Areas include the SRAMs. The top's area includes the four partitions as macros.
@@ -150,9 +152,13 @@ second call at f00ddd2 in the same checkout, which ran the partition's ECO
 on and the whole top; their areas are those of the routed stage.
 R53 and R54 come from one call of ``make signoff`` in a fresh checkout of
 8bd6173 with ``build/`` empty; their areas are those of the routed stage.
-R55's and R56's top rows are the flow's readings at the last stage reached
-(R56's in the calibrated view); R57's WNS and hold are the flow's final
-reading, and flat timing reads +12.2 ps at SS and +3.3 ps at FF.
+R55's top row is the flow's reading at the last stage reached. R56's top
+row is its sign-off run's, after the build was finished in a later call
+(R56, section 4); R57's WNS and hold are the flow's final reading, and
+flat timing reads +12.2 ps at SS and +3.3 ps at FF. R58 and R59 come from
+one call of ``make signoff`` at the default four threads in a fresh
+checkout of 75e49ab with ``build/`` empty; their areas are those of the
+routed stage.
 
 2. Records
 ==========
@@ -213,4 +219,6 @@ reading, and flat timing reads +12.2 ps at SS and +3.3 ps at FF.
 * R55 Make Signoff of 1164a4e at Four Threads, Stopped in the Top's ECO (``r55_four_thread_build.rst``)
 * R56 Four-Thread Build of the Calibrated Flow, Partition of a01e3c8 and Top (``r56_four_thread_fix_build.rst``)
 * R57 Top Trial of 3002bcc at 12 Threads on R56's Partition (``r57_top_trial_twelve_threads.rst``)
+* R58 Partition of the Four-Thread Make Signoff of 75e49ab (``r58_partition_signoff.rst``)
+* R59 Top of the Four-Thread Make Signoff of 75e49ab (``r59_top_signoff.rst``)
 * N01 Top Hold on Straight Inputs and Skew Figure (``n01_top_hold_skew.rst``)

@@ -75,10 +75,59 @@ worst flat slack through any partition pin is +20.8 ps
 (``u_link3/fab_flit[139]``). The first ECO added 10 cells and routed
 18 nets again, which took four router iterations at four threads.
 
-4. Open
+4. Completion
+=============
+
+The third call was stopped, with the session's other runs, during the
+second ECO's first attempt. A fresh clone of 75e49ab (flow code of
+3002bcc) took this build over (its files dated before the build's, so that
+make kept the stages), ran the second ECO's loop of attempts with the
+recipe's own command from 16:08 UTC on 2026-12-28 on the first ECO's
+database (first attempt routed clean at 16:51), and then ran
+``make signoff`` from 16:52 to 18:17. That call kept every stage, streamed
+the GDS, ran both sign-off runs with ``--record`` and ``make -k checks``;
+its log holds no error.
+
+::
+
+    [INFO FLW-0151] 1 nets to route again, 1 of them beside the trunk, 0 for pin access
+    [INFO FLW-0173] no net closer to a trunk wire than the wide spacing after routing
+    SIGNOFF PASS rpl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lewes_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's final database is the one of R57, byte for byte through
+detailed routing (``8_route.def`` has the same MD5 sum at four and at 12
+threads) and with the same final readings: setup +12.2 ps at SS
+(``u_walker.last_grant[0]`` to the context table's ``addr_in[5]``), hold
++3.3 ps at FF (``u_walker.pend_seq[13]`` to a register-block scan input),
+shift setup +4,425.6 ps, worst slew 287.5 ps at ``scan_stage_0/SE``,
+clock slew 19.2 ps at TT, reg_clk port skew 43.4 ps of 500 ps, 9,218
+placed cells, 171.845 mW at TT of which 2.517 mW are the top's own cells,
+IR drop VDD 0.86% and VSS 0.85%, mutants 29 of 30 and 19 of 20 (survivors
+17 and 103).
+
+``make -k checks`` passed every check:
+
+::
+
+    corner  setup WNS   setup TNS  hold WNS   hold TNS  insertion    skew (ps)
+    ss           12.2         0.0      13.1        0.0      529.5    73.9
+    ff          186.4         0.0       3.3        0.0      352.2    67.7
+    flat_timing: PASS
+
+and also the scan shift at both levels, the four-state reset, the SLVT
+share (8.66%, 2.99%, 8.30% chip), the IR share (VDD 1.122%, VSS 1.227%),
+the stage margins, the views, the R and C fit at both levels and the
+trunk (R 0.984, C 0.992). ``make check-tests NUM_THREADS=8`` then ran on
+the same build from 19:31 to 19:39 and ended with exit status 0
+(``check-tests: every broken input failed its check``).
+
+5. Open
 =======
 
-* The top's sign-off, the flat timing check and the other project checks
-  of this build had not run when it was recorded.
-* The partition and the top come from two calls in one checkout, not one
-  call from an empty ``build/``.
+* The partition and the top come from several calls in one checkout and
+  a second ECO run with the recipe's command outside make, not one call
+  from an empty ``build/``.
+* The first ECO's router works on the whole die: for 18 nets it ran four
+  search-and-repair iterations of about 17, 18, 8 and 5 minutes at four
+  threads, 65 minutes in all.

@@ -14,9 +14,9 @@ because its own logic is only the walker, the register port and block, the
 reset synchronizers and the scan threading, and nothing was added to reach the
 early estimate of 15,000.
 
-![Top with the four partitions merged, below M5](runs/r54_lewes_rpl_gds.png)
+![Top with the four partitions merged, below M5](runs/r59_lewes_rpl_gds.png)
 
-The picture shows the top's GDS of R54 with the partitions' layouts merged, drawn
+The picture shows the top's GDS of R59 with the partitions' layouts merged, drawn
 below M5: the four partitions in a row, each with its four replay-buffer banks
 and metadata store, the table column between `u_link1` and `u_link2`, the
 north strip of fabric port buffers and the south strip with the walker,
@@ -39,27 +39,27 @@ Both levels are full scan (Lewes-RPL Design Specification, sections 5 and
 5.2).
 
 Both levels of this revision's layout give **SIGNOFF PASS** from one call
-of `make signoff NUM_THREADS=12` in a fresh clone of 8bd6173 with `build/`
-empty (08:44 to 12:07 UTC on 2026-12-27, exit status 0): the partition
-with 28 checks (R53) and the top with 29, levels among them (R54). The
-call's `make -k checks` passed every project check, the scan shift at both
-levels among them: all 15,959 storage cells of the top but the lockup
-latches are on its 12 chains, the two `core_down` flops at the head of
-chain 11. `make check-tests`, run afterwards on the same build, saw every
-broken input fail its check (R54, section 7). The commits after 8bd6173
-change documents and records only.
+of `make signoff` at the default four threads in a fresh clone of 75e49ab
+with `build/` empty (15:58 to 20:48 UTC on 2026-12-28; make reported no
+error, and the exit status was not captured): the partition with 28
+checks (R58) and the top with 29, levels among them (R59). The call's
+`make -k checks` passed every project check, among them flat timing
+across both levels (setup +14.5 ps at SS, hold +3.4 ps at FF) and the
+scan shift at both levels, where all 15,959 storage cells of the top but
+the lockup latches are on its 12 chains, the two `core_down` flops at the
+head of chain 11. `make check-tests`, run afterwards on the same build,
+saw every broken input fail its check (R59, section 6). The commits after
+75e49ab change documents and records only.
 
-At the default four threads, `make signoff` of 1164a4e ended with flat
-timing at SS 15.1 ps short at `u_link3/u_resend.g_control[15].replay_q`
-(R55 reads -24.6 ps there before the ECO): the partition's Liberty view
-leaves out the partition's own derate, the slew that the top delivers and
-the capture clock below the pin. The top's flow now reads the view with
-each register-driven input's derate share and, from global routing on, its
-difference to flat timing (Lewes-RPL Project Checks, section 11). A top
-trial of 3002bcc at 12 threads on a four-thread partition passes flat
-timing (+12.2 ps SS, +3.3 ps FF, R57); the four-thread build of 3002bcc
-(R56) had not reached its top sign-off and checks when recorded, and the
-figures below still come from the build of 8bd6173 with the earlier flow.
+The partition's Liberty view leaves out the partition's own derate and
+the slew that the top delivers to a pin, and differs from flat timing in
+the capture clock below the pin. The top's flow therefore reads, from
+floorplan to the clock tree, a view with the derate share of each input
+that the top drives from its registers (`walk_rsp_*`, `cfg_*`), and from
+global routing on that view calibrated against flat timing of the top
+with the partitions' netlists and parasitics (Lewes-RPL Project Checks,
+section 11). Sign-off, the flat timing check and the views check read the
+plain view.
 
 Release 1.1 (5edec61, R37, R38) remains the last release, and `v1.1` its
 tag; this build is not tagged.
@@ -81,12 +81,13 @@ margins:
 | R49, make signoff of f00ddd2, recovery off | mended | 10.833 mW (+0.5%) | held: 23.2 of 70, 19.8 of 55 and 10.4 of 30 ps consumed |
 | R51, make signoff of 5338cee, recovery off | mended | 10.752 mW (-0.2%) | not checked (`make checks` did not run on this build) |
 | R53, make signoff of 8bd6173, recovery off | mended | 10.833 mW (+0.5%) | held: 23.2 of 70, 19.8 of 55 and 6.6 of 30 ps consumed |
+| R58, make signoff of 75e49ab at four threads, recovery off | mended | 10.865 mW (+0.8%) | held: 23.2 of 70, 19.7 of 55 and 9.8 of 30 ps consumed |
 
 On the mended RTL, whose partition has about 1,700 more synthesized cells,
-the partition's own power is within 0.5% of release 1.1's (R49 +0.5%, R51
--0.2%, R53 +0.5%), and the 10% asked is not met. The top's own cells take
-2.517 mW (R54), above release 1.1's 2.469 mW. The guarded recovery (R46)
-has not run on the mended RTL.
+the partition's own power is within 0.8% of release 1.1's (R49 +0.5%, R51
+-0.2%, R53 +0.5%, R58 +0.8%), and the 10% asked is not met. The top's own
+cells take 2.527 mW (R59), above release 1.1's 2.469 mW. The guarded
+recovery (R46) has not run on the mended RTL.
 
 `signoff/pending` is empty.
 
@@ -95,39 +96,40 @@ has not run on the mended RTL.
 Each target is given against the latest measured figure and the run that
 measured it. Figures that involve the fakeram macros rest on their
 typical-only abstract views and are estimates. Every row comes from the
-one call of `make signoff NUM_THREADS=12` of 8bd6173 (section Status):
-its sign-off runs (R53, R54) and its `make -k checks` (R54, section 6).
+one call of `make signoff` at the default four threads of 75e49ab
+(section Status): its sign-off runs (R58, R59) and its `make -k checks`
+(R59, section 5).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Partition setup and hold, sign-off | 0 ps or better | +10.5 ps (SS), +2.1 ps (FF) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Top setup and hold, sign-off, func | 0 ps or better | +33.1 ps (SS), +1.8 ps (FF) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Top setup, sign-off, shift | 0 ps or better | +4,445.2 ps at SS | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 535.4 ps, 77.5 ps at SS; 356.1 ps, 71.6 ps at FF (flat setup +8.9 ps SS, hold +15.0 ps SS and +1.8 ps FF) | `make check-flat-timing`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Port skew, partition | 45.5 ps | 30.8 ps at SS (`walk_evt_seq[7]`) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Clock slew at TT, register pins | 60 ps | 27.4 ps (partition), 19.6 ps (top) | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Slew, every pin | 320 ps | 302.3 ps at `_24869_/A` (partition), 311.4 ps at `_4614_/B2` (top) | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.38% | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.23% | `make check-ir`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Synthesized cells, top | at most 10,000 (ceiling) | 4,647 | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| SLVT share | at most 28% | 8.72% (partition), 3.54% (top), 8.39% (chip) | `make check-slvt`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of [R53](runs/r53_partition_signoff.rst)) | 8bd6173 |
-| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of [R53](runs/r53_partition_signoff.rst)) | 8bd6173 |
-| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | [R53](runs/r53_partition_signoff.rst), [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 of 3,695 storage cells); 12 top chains (15,959 of 15,959, the two `core_down` flops at the head of chain 11) | `make check-scan-*`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.986 (placement), paths -6.0% to +4.7%; top C 1.028 and 1.020, paths -8.7% to +0.4% | `make check-rc-fit`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Trunk R and C | 10% on R, 5% on C | met: R 0.975, C 0.989 of the extracted over 6 trunk nets | `make check-trunk`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.8 of 55, 6.6 of 30 ps consumed; top 54.7 of 70, 33.0 of 55, 16.2 of 105 ps | `make check-stage-margins`, [R54](runs/r54_top_signoff.rst) | 8bd6173 |
-| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.750 mW total, 10.833 mW own; the 10% is not met | [R53](runs/r53_partition_signoff.rst) | 8bd6173 |
-| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 172.195 mW total, 2.517 mW own; not met | [R54](runs/r54_top_signoff.rst) | 8bd6173 |
+| Partition sign-off | SIGNOFF PASS | PASS (28 checks, lock included) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Top sign-off | SIGNOFF PASS | PASS (29 checks, lock and levels included) | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Partition setup and hold, sign-off | 0 ps or better | +20.6 ps (SS), +2.9 ps (FF) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Top setup and hold, sign-off, func | 0 ps or better | +22.2 ps (SS), +3.4 ps (FF) | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Top setup, sign-off, shift | 0 ps or better | +4,448.5 ps at SS | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Clock insertion, skew, flat across both levels | 595 ps, 100 ps | 539.9 ps, 82.0 ps at SS; 360.6 ps, 78.2 ps at FF (flat setup +14.5 ps SS, hold +19.9 ps SS and +3.4 ps FF) | `make check-flat-timing`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Port skew, partition | 45.5 ps | 35.2 ps at SS (`walk_evt_seq[7]`) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Clock slew at TT, register pins | 60 ps | 25.8 ps (partition), 19.7 ps (top) | [R58](runs/r58_partition_signoff.rst), [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Slew, every pin | 320 ps | 261.4 ps at `scan_out_gate_7/B` (partition), 314.1 ps at `_4849_/A2` (top) | [R58](runs/r58_partition_signoff.rst), [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Static IR drop, partition | 1% | VDD 0.26%, VSS 0.37% | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Static IR drop, top | 2% | VDD 0.87%, VSS 0.85% | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Static IR drop, both levels | 3% per rail | VDD 1.13%, VSS 1.22% | `make check-ir`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Partition outline | at most 18,200 um2 | 18,097 um2 (146.988 x 123.12 um) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Top outline | at most 106,800 um2, 4:1 | 106,296 um2 (651.804 x 163.08 um) | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Synthesized cells, partition | at most 48,000 (ceiling) | 25,676 (23,731 logic cells) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Synthesized cells, top | at most 10,000 (ceiling) | 4,647 | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| SLVT share | at most 28% | 8.51% (partition), 3.75% (top), 8.21% (chip) | `make check-slvt`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Link throughput, workload run | at least 281.0 Gb/s | 281.63 Gb/s | testbench run `workload` (bench check of [R58](runs/r58_partition_signoff.rst)) | 75e49ab |
+| Nak to first resent flit | at most 12 cycles | 11 cycles | testbench run `nak_latency` (bench check of [R58](runs/r58_partition_signoff.rst)) | 75e49ab |
+| Mutants caught, partition | 85%, 70% in control logic | 100% (30 of 30), 95% (19 of 20) | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Mutants caught, top | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | [R58](runs/r58_partition_signoff.rst), [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Scan chains, full scan | every chain shifts; no storage cell but the lockup latches without scan | 8 partition chains (3,695 of 3,695 storage cells); 12 top chains (15,959 of 15,959, the two `core_down` flops at the head of chain 11) | `make check-scan-*`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| R and C fit | 10% on the 200 worst paths, 5% on total capacitance | met: partition C 1.000 (global route) and 0.987 (placement), paths -4.7% to +3.6%; top C 1.028 and 1.019, paths -5.6% to +0.5% | `make check-rc-fit`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Trunk R and C | 10% on R, 5% on C | met: R 0.985, C 1.008 of the extracted over 6 trunk nets | `make check-trunk`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Stage setup margins | each consumed by the next stage, WNS never negative | met: partition 23.2 of 70, 19.7 of 55, 9.8 of 30 ps consumed; top 48.2 of 70, 33.4 of 55, 2.2 of 105 ps | `make check-stage-margins`, [R59](runs/r59_top_signoff.rst) | 75e49ab |
+| Partition power at TT, total and own cells | (release 1.2: own cells 10% below release 1.1's 10.778 mW) | 39.781 mW total, 10.865 mW own; the 10% is not met | [R58](runs/r58_partition_signoff.rst) | 75e49ab |
+| Top power at TT, total and own cells | (release 1.2: own cells not above release 1.1's 2.469 mW) | 172.329 mW total, 2.527 mW own; not met | [R59](runs/r59_top_signoff.rst) | 75e49ab |
 
 ## Layout of the repository
 
@@ -152,7 +154,7 @@ records' pictures, Python 3 with pytest, the Debian package `rumur` for
 `make model`, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the installed `signoff` command, which is the
 project's sign-off. Scan insertion is described to it by `[[inserted]]` at both
-levels, and its equiv and rtl checks pass at the top as at the partition (R54).
+levels, and its equiv and rtl checks pass at the top as at the partition (R59).
 The scan shift simulation (`make check-scan-lewes_rpl`) checks the chains that
 the sign-off command does not shift.
 
@@ -171,7 +173,7 @@ abstract of the partition, and the floorplan check of both levels.
 | `make handoff-rpl_link` | the partition routed, its ECO, GDS and hand-off views (about 70 minutes at 8 threads) |
 | `make final-lewes_rpl gds-lewes_rpl` | the top routed to GDS on the partition's hand-off (about 40 minutes) |
 | `make views` | the hand-off views of both levels: GDS (the top's with the partitions merged), LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from an empty `build/`: `signoff run --record` of the partition on 3 cores beside the top's build, then of the top, then `make checks` |
+| `make signoff` | everything above from an empty `build/`: `signoff run --record` of the partition on 3 cores beside the top's build, then of the top, then `make checks` (4 h 50 min at the default four threads, R58 and R59) |
 | `make checks` | scan shift, four-state reset, SLVT, IR share, flat timing, stage margins, views, wire R and C, trunk R and C |
 | `make check-tests` | each own check run on a broken input, where it must fail |
 | `make rc-fit`, `make trunk-fit` | fit the wire and trunk R and C again from a routed build |
